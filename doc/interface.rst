@@ -201,12 +201,13 @@ Code Command          ARG_BLOCK            ARG_COUNT    ARG_HOST                
 3    SET_TAG_MODE                                       host 3:0, tag 15:8, mode 17:16
 4    READ_COUNTER     channel or port 2:0               host 3:0, source 18
 5    INJECT           block 12:0                        tag 15:8                                        see below
-6    SET_HOST_MASK    port 1:0             mask 15:0
+6    SET_HOST_MASK    port 2:0             mask 15:0
 7    READ_ENTRY       block 12:0
 ==== ================ ==================== ============ =============================================== =====================
 
 Out of range: a count of 0 or over 8,192, a first block plus count over 8,192, mode 3, a port over 3 for
-SET_HOST_MASK or for READ_COUNTER with source 1, a tag-table INJECT with a bit position over 33.
+SET_HOST_MASK or for READ_COUNTER with source 1, a tag-table INJECT with a bit position over 33, and a
+block-table INJECT with double 1 and B equal to A.
 
 ADD_EXTENT, for each block of the extent, sets bit host of the read bitmap if read is 1 and of the write bitmap if
 write is 1, and increments the generation. With shared 1 the state becomes shared and the entry takes the tag.
@@ -218,7 +219,7 @@ is 1, and increments the generation. A block whose bitmaps are then both empty g
 SET_TAG_MODE sets the mode of host for the tag in every slice and makes the tag valid.
 
 READ_COUNTER returns a violation counter in RESULT: with source 0, the counter of host in channel ARG_BLOCK[2:0],
-and with source 1 the host mask reject counter of port ARG_BLOCK[1:0].
+and with source 1 the host mask reject counter of port ARG_BLOCK[2:0].
 
 INJECT damages one stored entry for test. ARG_FLIP holds bit position A (5:0), bit position B (13:8), double (16)
 and table (17). With table 0 it rewrites block ARG_BLOCK with its code word's bit A inverted, and also bit B if
@@ -271,15 +272,16 @@ Resets
 
 ``rst_n`` resets the main domain and ``mgmt_rst_n`` the management domain. Each is taken asynchronously and ends
 two cycles of its own clock after the pin rises. The minimum length of ``rst_n`` is 4 ``clk`` cycles and of
-``mgmt_rst_n`` 4 ``mgmt_clk`` cycles, with the clocks running. In ``test_mode`` the pins drive the registers'
-resets directly.
+``mgmt_rst_n`` 4 ``mgmt_clk`` cycles, with the clocks running. The management domain needs no longer main reset
+to see it, because main ready stays 0 for the whole table clear that follows every main reset, which is over 50
+``mgmt_clk`` cycles. In ``test_mode`` the pins drive the registers' resets directly.
 
 Main reset alone. Every request, verdict and update in flight is discarded, the host masks return to their reset
 values and the counters to zero. The host ports hold ``ready`` at 0 and the verdict ports ``valid`` at 0 from the
 pin's fall. After the reset ends, every slice clears its block and tag tables to no access (256 cycles), and the
 host ports raise ``ready`` once all eight are clear, about 260 cycles after the reset ends. STATUS main ready is 0
-from the reset until then, as seen through a two-stage synchronizer. A command that was running ends with done 1
-and result aborted. The register port goes on answering throughout.
+from the reset until then, as seen through a synchronizer three ``mgmt_clk`` cycles long. A command that was
+running ends with done 1 and result aborted. The register port goes on answering throughout.
 
 Management reset alone. The register port's registers return to 0 and ``reg_ack`` stays 0. Host traffic goes on.
 A command that was running stops sending updates, and the main domain waits for the acknowledges of every update
@@ -302,31 +304,31 @@ Ports of the slice ``acu_slice``
 The slice is the hardened partition, placed eight times. Its ports are internal to ``acu_top`` and are given here
 for integration and for the slice's own constraints.
 
-================= ===== ====== ==================================================================
-Port              Dir   Width  Description
-================= ===== ====== ==================================================================
-``req_valid``     in    1      request from the top's arbiter
-``req_ready``     out   1      registered; 1 when the slice takes a request in this cycle if valid
-``req_data``      in    100    request (95:0), reject (96), reject cause (99:97)
-``vrd_valid``     out   1      straight to ``mc{c}_vrd_valid``
-``vrd_ready``     in    1
-``vrd_data``      out   101    verdict
-``upd_valid``     in    1      update for this slice, one cycle
-``upd_data``      in    40     update, below
-``upd_credit``    out   1      one cycle for each freed window entry, and one for each entry after the clear
-``rsp_valid``     out   1      response
-``rsp_ready``     in    1
-``rsp_data``      out   39     response, below
-``dp_wr_in``      in    576    write bus, north
-``dp_wr_out``     out   576    write bus, south
-``dp_rd_in``      in    576    read-return bus, south
-``dp_rd_out``     out   576    read-return bus, north
-``scan_en``       in    1
-``test_mode``     in    1
-``scan_in``       in    4
-``scan_out``      out   4
-``clk``, ``rst_n`` in   1      each slice has its own reset synchronizer
-================= ===== ====== ==================================================================
+=================== ===== ====== ==================================================================
+Port                Dir   Width  Description
+=================== ===== ====== ==================================================================
+``req_valid``       in    1      request from the top's arbiter
+``req_ready``       out   1      registered; 1 when the slice takes a request in this cycle if valid
+``req_data``        in    100    request (95:0), reject (96), reject cause (99:97)
+``vrd_valid``       out   1      straight to ``mc{c}_vrd_valid``
+``vrd_ready``       in    1
+``vrd_data``        out   101    verdict
+``upd_valid``       in    1      update for this slice, one cycle
+``upd_data``        in    40     update, below
+``upd_credit``      out   1      one cycle for each freed window entry, and one for each entry after the clear
+``rsp_valid``       out   1      response
+``rsp_ready``       in    1
+``rsp_data``        out   39     response, below
+``dp_wr_in``        in    576    write bus, north
+``dp_wr_out``       out   576    write bus, south
+``dp_rd_in``        in    576    read-return bus, south
+``dp_rd_out``       out   576    read-return bus, north
+``scan_en``         in    1
+``test_mode``       in    1
+``scan_in``         in    4
+``scan_out``        out   4
+``clk``, ``rst_n``  in    1      each slice has its own reset synchronizer
+=================== ===== ====== ==================================================================
 
 The top's arbiter presents a request only while ``req_ready`` is 1, and the request is taken at that edge.
 

@@ -89,6 +89,7 @@ package acu_pkg;
   localparam logic [2:0] UPD_BLOCK_FLIP2 = 3'd4;
   localparam logic [2:0] UPD_TAG_FLIP = 3'd5;
   localparam logic [2:0] UPD_COUNTER_READ = 3'd6;
+  localparam logic [2:0] UPD_ENTRY_READ = 3'd7;
 
   // slice response
   localparam int RSP_BITS = 39;
@@ -115,6 +116,7 @@ package acu_pkg;
   localparam logic [2:0] CMD_READ_COUNTER = 3'd4;
   localparam logic [2:0] CMD_INJECT = 3'd5;
   localparam logic [2:0] CMD_SET_HOST_MASK = 3'd6;
+  localparam logic [2:0] CMD_READ_ENTRY = 3'd7;
 
   localparam logic [2:0] RESULT_OK = 3'd0;
   localparam logic [2:0] RESULT_ECC_ERROR = 3'd1;
