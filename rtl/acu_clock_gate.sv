@@ -1,4 +1,4 @@
-// Clock gate around the kit's integrated clock gating cell
+// Integrated clock gate of the kit
 module acu_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -6,11 +6,11 @@ module acu_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
-    .CLK  (clk),
-    .ENA  (enable),
-    .SE   (test_enable),
-    .GCLK (gated_clk)
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK(gated_clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .CLK (clk)
   );
 
 endmodule

@@ -1,26 +1,22 @@
-// Reset synchronizer: asserts at once, releases two clk edges after the pin rises
+// Reset synchronizer: asserted at once, released two clocks after the pin rises
 module acu_reset_sync (
   input  logic clk,
-  input  logic rst_n_in,
+  input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_sync_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic [1:0] stage;
 
-  // These two flops keep an asynchronous clear, so they stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 2'b00;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stage <= {stage[0], 1'b1};
     end
   end
 
-  // test mode hands the reset pin straight to the registers
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // test mode hands the pin straight to the registers
+  assign rst_sync_n = test_mode ? rst_n : stage[1];
 
 endmodule

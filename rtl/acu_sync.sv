@@ -1,26 +1,21 @@
-// Two-flop synchronizer for a level that crosses into clk's domain
-module acu_sync #(
-  parameter int WIDTH = 1
-) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q
+// Two-flop synchronizer for one level signal
+module acu_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
 );
 
-  logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+  logic first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      first <= 1'b0;
+      q <= 1'b0;
     end else begin
-      stage1 <= d;
-      stage2 <= stage1;
+      first <= d;
+      q <= first;
     end
   end
-
-  assign q = stage2;
 
 endmodule
