@@ -2,7 +2,7 @@
 module acu_slice
   import acu_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 14
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
