@@ -1,0 +1,50 @@
+# acu_slice through placement, included by the top Makefile
+
+SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SLICE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+SLICE_WORK := $(SLICE_ROOT)/build/acu_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/acu_slice/base
+FLOW_HOME ?= /opt/orfs/flow
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list goes
+# on the command line. DFFHQx4 has no scan twin.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_ROOT)/flow/acu_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=6 DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+  $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
+SLICE_CHECK = cd $(SLICE_ROOT) && \
+  SLICE_VARS=$(SLICE_WORK)/objects/asap7/acu_slice/base/vars.tcl \
+  SLICE_SDC='flow/acu_slice/shift.sdc flow/acu_slice/func.sdc' \
+  SLICE_TARGETS=flow/acu_slice/targets.cfg
+SLICE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit
+
+.PHONY: slice-synth slice-gpl slice-place slice-check
+
+# slice-synth: synthesis of acu_slice; the cell count is in reports/.../synth_stat.txt
+slice-synth:
+	$(SLICE_ORFS) synth
+
+# slice-gpl: floorplan, scan swap, global placement and chains, then both checks (CI)
+slice-gpl:
+	$(SLICE_ORFS) 3_3_place_gp vars
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_OPENROAD) flow/scripts/check_place.tcl
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_OPENROAD) flow/scripts/check_targets.tcl
+
+# slice-place: through detailed placement, both checks, the placed timing (place_timing.rpt) and a PNG
+slice-place:
+	$(SLICE_ORFS) place vars
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_LEGAL=1 $(SLICE_OPENROAD) flow/scripts/check_place.tcl
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_LEGAL=1 $(SLICE_OPENROAD) flow/scripts/check_targets.tcl
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=flow/acu_slice/func.sdc \
+	  $(SLICE_OPENROAD) flow/scripts/report_place_timing.tcl > $(SLICE_WORK)/place_timing.rpt
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=$(SLICE_WORK)/acu_slice_place.png \
+	  QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) flow/scripts/layout_image.tcl
+
+# slice-check: the placed slice and its settings against the floorplan and scan targets
+slice-check:
+	$(SLICE_ORFS) vars
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_LEGAL=1 $(SLICE_OPENROAD) flow/scripts/check_targets.tcl
+
+# leave the including Makefile's default goal as it was
+.DEFAULT_GOAL := $(SLICE_DEFAULT_GOAL)

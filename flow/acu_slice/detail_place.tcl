@@ -1,0 +1,2 @@
+# supply pins of the cells that repair added
+global_connect

@@ -1,0 +1,72 @@
+# acu_slice, scan shift mode (ps, fF)
+
+# clk
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is on, and test_mode hands rst_n straight to the registers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they carry twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# port budgets against the mean clock arrival
+# Each delay is the top's share of a 1000 ps cycle (970 ps after uncertainty),
+# estimated from the top's structure at SS:
+#   req      station register, 4:1 arbiter, select fanout, wire   320 -> 600
+#   vrd      memory-controller port 400, port buffer, 4 um wire     430 -> 450
+#   upd, rsp register in the strip above, up to 50 um of wire      100 -> 250
+#   dp       data-path port 500, port buffer, up to 36 um of wire   540 -> 550
+# The same absolute delays hold in both modes. Minimum delays are 0 ps.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# request from the slice stations through the top's 4:1 arbiter
+set_input_delay {*}$outside -max 600 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports req_ready]
+set_output_delay {*}$outside -min 0 [get_ports req_ready]
+
+# verdict straight to the top's memory-controller ports
+set_input_delay {*}$outside -max 450 [get_ports vrd_ready]
+set_input_delay {*}$outside -min 0 [get_ports vrd_ready]
+set_output_delay {*}$outside -max 450 [get_ports {vrd_valid vrd_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {vrd_valid vrd_data[*]}]
+
+# update broadcast and response, registers in the strip above
+set_input_delay {*}$outside -max 250 [get_ports {upd_valid upd_data[*] rsp_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {upd_valid upd_data[*] rsp_ready}]
+set_output_delay {*}$outside -max 250 [get_ports {upd_credit rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {upd_credit rsp_valid rsp_data[*]}]
+
+# data-path feedthrough
+set_input_delay {*}$outside -max 550 [get_ports {dp_wr_in[*] dp_rd_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {dp_wr_in[*] dp_rd_in[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {dp_wr_out[*] dp_rd_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {dp_wr_out[*] dp_rd_out[*]}]
+
+# scan chains
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# reset
+# rst_n is asserted asynchronously and released through acu_reset_sync, so it
+# has no input delay. Its path is bounded to one clock period instead.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# The release is retimed by the synchronizer, so there is no hold relation to the pin.
+set_false_path -hold -from [get_ports rst_n]

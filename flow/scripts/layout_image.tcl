@@ -1,0 +1,21 @@
+# PNG of a placed database: cells, macros, pins and the M5 and M6 straps
+#
+# Environment: SLICE_ODB and SLICE_IMAGE. Needs QT_QPA_PLATFORM=offscreen
+# without a display.
+
+read_db $::env(SLICE_ODB)
+set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+gui::show [string map [list IMAGE $::env(SLICE_IMAGE) RESOLUTION [expr {$width / 1200}]] {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Layers/M1" visible false
+  gui::set_display_controls "Layers/M2" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution RESOLUTION IMAGE
+}] false
