@@ -1,11 +1,11 @@
 # PNG of a placed database: cells, macros, pins and the M5 and M6 straps
 #
-# Environment: SLICE_ODB and SLICE_IMAGE. Needs QT_QPA_PLATFORM=offscreen
-# without a display.
+# Environment: SLICE_ODB, SLICE_IMAGE and, for another width in pixels,
+# SLICE_IMAGE_PIXELS. Needs QT_QPA_PLATFORM=offscreen without a display.
 
 read_db $::env(SLICE_ODB)
 set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-gui::show [string map [list IMAGE $::env(SLICE_IMAGE) RESOLUTION [expr {$width / 1200}]] {
+gui::show [string map [list IMAGE $::env(SLICE_IMAGE) RESOLUTION [expr {$width / [expr {[info exists ::env(SLICE_IMAGE_PIXELS)] ? $::env(SLICE_IMAGE_PIXELS) : 1200}]}]] {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
