@@ -281,7 +281,9 @@ values and the counters to zero. The host ports hold ``ready`` at 0 and the verd
 pin's fall. After the reset ends, every slice clears its block and tag tables to no access (256 cycles), and the
 host ports raise ``ready`` once all eight are clear, about 260 cycles after the reset ends. STATUS main ready is 0
 from the reset until then, as seen through a synchronizer three ``mgmt_clk`` cycles long. A command that was
-running ends with done 1 and result aborted. The register port goes on answering throughout.
+running ends with done 1 and result aborted. So does a command written in the few ``mgmt_clk`` cycles after
+the main reset begins, while STATUS still shows main ready 1: it is never carried out. The register port goes on
+answering throughout.
 
 Management reset alone. The register port's registers return to 0 and ``reg_ack`` stays 0. Host traffic goes on.
 A command that was running stops sending updates, and the main domain waits for the acknowledges of every update
