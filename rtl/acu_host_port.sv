@@ -31,6 +31,8 @@ module acu_host_port
   logic                 take;
   logic                 valid_next;
   logic [NUM_HOSTS-1:0] mask_q;
+  logic [REQ_BITS-1:0]  data_q;
+  logic                 loaded_q;
   logic [3:0]           host_id;
   logic [RANGE_BITS-1:0]  range_bits;
   logic [2:0]           channel;
@@ -44,15 +46,9 @@ module acu_host_port
 
   assign take = host_valid & ready_q;
 
-  // decode
-  assign host_id = host_data[REQ_HOST_LSB +: 4];
-  assign channel = host_data[REQ_DPA_LSB + DPA_CHANNEL_LSB +: 3];
-  assign range_bits = host_data[REQ_DPA_LSB + DPA_RANGE_LSB +: RANGE_BITS];
-  assign mask_reject = !mask_q[host_id];
-  assign range_reject = |range_bits;
-  assign cause = mask_reject ? CAUSE_HOST_MASK : (range_reject ? CAUSE_RANGE : CAUSE_ALLOWED);
-
   // input register
+  // The request is registered as it arrives and checked in the next cycle, so that the register sits at the
+  // port's pins and the 450 ps input budget covers only the wire to it.
   acu_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (take),
@@ -61,9 +57,19 @@ module acu_host_port
   );
 
   always_ff @(posedge input_clk) begin
-    out_data <= {cause, mask_reject | range_reject, host_data};
-    out_dest <= NUM_SLICES'(1) << channel;
+    data_q <= host_data;
   end
+
+  // decode
+  assign host_id = data_q[REQ_HOST_LSB +: 4];
+  assign channel = data_q[REQ_DPA_LSB + DPA_CHANNEL_LSB +: 3];
+  assign range_bits = data_q[REQ_DPA_LSB + DPA_RANGE_LSB +: RANGE_BITS];
+  assign mask_reject = !mask_q[host_id];
+  assign range_reject = |range_bits;
+  assign cause = mask_reject ? CAUSE_HOST_MASK : (range_reject ? CAUSE_RANGE : CAUSE_ALLOWED);
+
+  assign out_data = {cause, mask_reject | range_reject, data_q};
+  assign out_dest = NUM_SLICES'(1) << channel;
 
   assign valid_next = take | (out_valid & !out_taken);
 
@@ -93,9 +99,11 @@ module acu_host_port
   // host mask reject counter
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      loaded_q <= 1'b0;
       reject_pulse_q <= 1'b0;
     end else begin
-      reject_pulse_q <= take & mask_reject;
+      loaded_q <= take;
+      reject_pulse_q <= loaded_q & mask_reject;
     end
   end
 
