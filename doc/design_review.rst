@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in wri
 requirements and the plan. Each fault below was shown with a concrete case worked through the plan step by step
 (traffic, resets, area and pin counts, timing across boundaries and corners, clock and power). The plan was fixed
 for each one, and the specification follows the fixed plan. A second reading of the fixed plan added four cases,
-R2-1 to R2-4.
+R2-1 to R2-4. R2-5 is a change that the top's RTL work made to the plan. It is covered by the workload run and
+has not yet had a review of its own.
 
 The budgets that were recomputed and held are the 10-cycle latency against the bound of 11, the SRAM stages, the
 code and entry widths, the 256-cycle table clear, the slice outline and halos, pin density on every edge, the
@@ -29,9 +30,9 @@ marks one that does not exist yet.
        uniform random traffic reaches only about 3.1 to 3.3 requests a cycle. A shared station's ready loop to
        slice 7 also spans 1,580 um in one cycle (about 1,176 ps on M4).
      - serious
-     - A port station beside each host port and a 2-entry station for each port and slice beside the slice, with
-       a registered ready, so every long wire is a one-way hop. The top's estimate rises to about 22,000 cells.
-     - bench ``random`` and ``workload`` (planned), top routed timing of the longest hop (planned)
+     - A port station beside each host port and a station for each port and slice beside the slice, with a
+       registered ready, so every long wire is a one-way hop. The slice stations hold three entries (R2-5).
+     - bench ``workload`` (4.000 requests a cycle) and ``random`` (3.98 under uniform random traffic); placed top timing of the hops (one run so far, routed timing planned)
    * - DR-2
      - An update at cycle T and a request to the same block at T+1. The request substitutes before the new value
        exists and passes on the old entry. A request that reads just before the write-back and substitutes after
@@ -40,28 +41,28 @@ marks one that does not exist yet.
      - The new value is computed in the cycle after edge 7 and forwarded from the update's own stage to the
        request right behind it. The entry forwards until its write has landed and every request that read the
        SRAM before the write has passed substitution.
-     - pipeline model (planned), bench ``ordering`` (planned)
+     - pipeline model; bench ``ordering`` (release then same-block requests in each following cycle)
    * - DR-3
      - The response port had no ready. Two slices, or one slice freeing two entries, answer in the same cycle,
        one acknowledge is lost, the command never completes and a credit leaks.
      - serious
      - A valid/ready response port, a count of unsent acknowledges in the slice, at most one entry freed a cycle
        and one counter read outstanding.
-     - bench ``backpressure`` (planned)
+     - message model; bench ``backpressure``
    * - DR-4
      - A release entry held for older requests outlives a younger add to the same block. A later request or
        update takes the stale released value, and an acknowledged add is lost.
      - serious
      - An entry forwards only to requests taken after it and before its write landed, the youngest match wins,
        and a younger update to the same index ends the older entry's forwarding.
-     - pipeline model (planned), bench ``ordering`` (planned)
+     - pipeline model; bench ``ordering``
    * - DR-5
      - The tag match had no notion of age, so a request older than a mode change took the change's value before
        the change existed.
      - serious
      - Each request carries the set of window entries present when it was taken, and both matches use only that
        set.
-     - pipeline model (planned), bench ``ordering`` (planned)
+     - pipeline model; bench ``ordering`` (mode downgrade with requests in the cycles before it)
    * - DR-6
      - A reset of one clock domain alone leaves the command handshake toggles out of step. A management reset
        makes the main side replay a command, and a main reset in mid-command gives a false completion or a replay
@@ -69,47 +70,46 @@ marks one that does not exist yet.
      - serious
      - Each domain's reset is synchronized into the other, where it idles that side. Commands start only while
        main ready is set, and a command cut off by a main reset ends as aborted.
-     - message model, bench ``reset_main``, ``reset_mgmt`` and ``reset_min`` (planned)
+     - message model (cases M-1 to M-3); bench ``reset_main``, ``reset_mgmt`` and ``reset_min``
    * - DR-7
      - A double-bit error in a block entry did not reach the check, so the entry was served. An update then wrote
        a value built from the corrupted entry with a fresh code, which gave other hosts valid access.
      - serious
      - An uncorrectable block entry or a tag parity error forces a violation with its own cause. The update
        engine writes such an entry as "no access" and reports an error.
-     - bench ``errors`` (planned)
+     - bench ``errors``
    * - DR-8
      - Updates acknowledged during the 256-cycle table clear were erased by the clear.
      - serious
      - The sequencer's credits start at zero, each slice returns its credits when its clear ends, and commands
        wait for main ready.
-     - bench ``reset_main`` and ``reset_min``, a command in the first cycle after the resets end (planned)
+     - bench ``reset_main`` (commands during the clear are refused, a command in the first allowed cycle)
    * - DR-9
      - The top had no rows for its port buffers. About 10,000 south-edge ports could only be buffered in the
        strip, 130 um away over the slices, where only M7 is open (22 wires per um against 15.6 tracks).
      - serious
      - A band of rows with taps below the slices holds the south port buffers. About 19,800 port buffers at the
        top and 2,600 in each slice are counted as placed.
-     - top placement and routing runs with the floorplan script's band check (planned), sign-off electrical
-       check of a buffer at every port
+     - top placement run (``make top-place``); routed check planned
    * - DR-10
      - Updates took request slots, so a slice under a full request stream fell to 0.75 to 0.875 requests a cycle
        during an extent command.
      - moderate
      - Updates use idle input slots and idle bank cycles, and take a slot only after waiting 16 cycles. The worst
        case is stated in the interface specification.
-     - bench ``workload`` and ``one_bank`` (planned)
+     - bench ``one_bank`` (at most two request cycles lost per update) and ``workload``
    * - DR-11
      - Chains stitched by placement ran from ``mgmt_clk`` registers into ``clk`` registers, a shift path whose
        hold is never timed.
      - moderate
      - No chain mixes the clock domains. The top has a chain of its own for the management registers, 40 chains
        in all.
-     - scan shift simulation (planned), chain clock check in the scan step (planned)
+     - slice target check (four chains, one clock); top chains and the scan shift simulation planned
    * - DR-12
      - A request with a forged host ID was counted against the host whose ID it carried.
      - moderate
      - Host mask rejects are counted per port at the top.
-     - bench ``rejects`` (planned)
+     - bench ``rejects`` (forged host ID moves the port's counter only)
    * - R2-1
      - A window entry can be freed and reused between a request's match and its substitution. Update A to block
        X holds entry 0 and writes at cycle 100. Request R to X, taken at 100, matches entry 0 at 101 and reads the
@@ -117,7 +117,7 @@ marks one that does not exist yet.
        B's value.
      - serious
      - When an entry is freed, its bit is cleared in the set and the registered match of every request in flight.
-     - pipeline model (planned), bench ``ordering`` (planned)
+     - pipeline model (case P-3 and its clearing rule); not reachable from the top's bench, since the sequencer never has two updates to one index in flight
    * - R2-2
      - Boundary timing had no budget for clock insertion delay. Slice 0's clock pin is about 415 um from the
        ``clk`` port, so 500 ps feedthrough output budgets counted from the pin leave little for the tree, and at
@@ -126,13 +126,13 @@ marks one that does not exist yet.
      - Every port budget counts from the mean clock arrival at the level's own port registers, and the hand-off
        states that reference. The insertion delay to boundary registers is budgeted at 300 ps at SS and 170 ps
        at FF (planned), and room is reserved for two hold cells on every feedthrough input.
-     - sign-off timing of each level at SS and FF (planned), flat timing run (planned)
+     - slice and top port budgets against the mean arrival (constraints); sign-off timing at SS and FF and the flat timing run planned
    * - R2-3
      - After a management reset alone, the acknowledges or the result of the old command can complete a new one.
      - serious
      - Main ready stays 0 until the sequencer has stopped the old command, collected the acknowledges of every
        update it had sent, and discarded the result.
-     - message model, bench ``reset_mgmt`` (planned)
+     - message model (case M-1); bench ``reset_mgmt`` and ``reset_min``
    * - R2-4
      - The top's IR analysis had no current for the eight slices, so it could pass with the slices' drop on the
        top grid left out.
@@ -140,3 +140,10 @@ marks one that does not exist yet.
      - Each slice's total power (SRAMs and logic under the workload, from the slice's own power run) is entered
        as the ``acu_slice`` macro power in the top's IR analysis, and the top's run fails if it is missing.
      - top IR run (planned, with the first full pass)
+   * - R2-5
+     - With the plan's two-entry slice stations, a registered ready and a registered bus hop, a freed entry is
+       refilled three cycles later, so one port sending to one slice every cycle gets two requests through in three
+       cycles and the workload falls short of four a cycle. Found while writing the top RTL.
+     - serious
+     - Three entries in each slice station, about 3,200 more cells at the top.
+     - bench ``workload`` (4.000 requests a cycle)

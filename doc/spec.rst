@@ -181,8 +181,8 @@ Unit                    Module                      Contents
 ======================= =========================== ==================================================================
 host port (4)           ``acu_host_port``           input register, decode, host mask check, reject counter, ready
 port station (4)        ``acu_port_station``        2-entry skid station beside the host port, drives the port's bus
-                                                    both ways along the row
-slice station (32)      ``acu_bus_station``         2-entry queue for each port and slice beside the slice, registered
+                                                    along the row
+slice station (32)      ``acu_bus_station``         3-entry queue for each port and slice beside the slice, registered
                                                     ready back to the port station
 slice arbiter (8)       ``acu_slice_arbiter``       round robin over the slice's four stations, combinational into
                                                     the slice
@@ -190,8 +190,8 @@ update sequencer        ``acu_update_sequencer``    steps a command through its 
                                                     a credit count per slice, acknowledge count
 update broadcast        ``acu_bus_station``         one bus from the sequencer along the row, each slice takes the
                                                     updates for its channel
-response collector      ``acu_rsp_collector``       round robin over the eight response ports, one counter read
-                                                    outstanding at a time
+response collector      ``acu_rsp_collector``       takes every slice's response in the cycle it is offered and adds
+                                                    up the acknowledges, one read outstanding at a time
 register port           ``acu_reg_port``            32-bit request/acknowledge registers on ``mgmt_clk``
 wrappers                ``acu_sync``,               two-flop synchronizer, reset synchronizer, the kit's ICG cell
                         ``acu_reset_sync``,
@@ -368,6 +368,16 @@ top     8 of its own (7 on ``clk``, 1 on   ``scan_in[39:0]``, ``scan_out[39:0]``
 A chain holds at most about 1,300 flops, so a load takes about 13 us at the shift clock of 100 MHz. The chain
 lengths are to be measured by the scan step.
 
+
+The slice stations hold three entries where the plan had two. The station's ready is a register and so is the
+port station's bus driver, so an entry that the arbiter frees is seen free, refilled and written again three
+cycles later. With two entries a port that sends to one slice every cycle gets only two requests through in three
+cycles, which breaks the four-a-cycle workload. The third entry costs 32 x 101 registers, about 3,200 cells.
+
+The response collector takes a response from every slice in the cycle it is offered and adds the eight
+acknowledge counts. This keeps ``rsp_ready`` at 1 once the reset has ended, so no ready wire runs back along the
+row. The slice still counts unsent acknowledges against a ``rsp_ready`` of 0, as its interface requires.
+
 Budgets
 -------
 
@@ -376,8 +386,8 @@ Item               Budget
 ================== ===================================================================================================
 slice cells        about 23,000 synthesized and 5 macros, plus about 2,600 port buffers and up to 2,304 hold cells as
                    placed
-top cells          about 22,000 synthesized (15,000 of its own logic and about 6,400 registers in the 32 slice
-                   stations), plus about 19,800 port buffers as placed
+top cells          about 29,500 synthesized (the plan's 22,000 with three entries in each slice station and the
+                   checks behind the host ports' input registers), plus about 19,800 port buffers as placed
 utilization        slice 53%
 top port delays    host 450 ps, memory controller 400 ps, feedthrough 500 ps in and out, register port 2.5 ns
 throughput         one request a cycle per host port, four in all, and one a cycle into each slice, with at most
@@ -388,9 +398,12 @@ routing            slice M1 to M6, top up to M7, M8 and M9 for power
 static IR drop     1.5% per rail in the slice and 1.5% in the top
 ================== ===================================================================================================
 
-A count by hand gives the slice about 13,000 cells against the 23,000 planned. ``WINDOW_DEPTH`` is set after the
-first synthesis, within 4 to 16, and if the count is still far from 23,000 the planned size is corrected in this
-document. The slice budgets at its own ports follow from the top's and are set in the slice's constraints. They
+A count by hand gives the slice about 13,000 cells against the 23,000 planned, so ``WINDOW_DEPTH`` was set after
+the first synthesis. The flow's synthesis at SS gave 18,958 cells at depth 8, 21,364 at 12, 22,635 at 14 and
+24,588 at 16, and depth 14 comes nearest, so the slice's planned size stands. The top synthesizes to 29,502 cells
+of its own with the slices as black boxes (27,330 without buffers and ties), above the plan's 22,000 because each
+slice station holds three entries (see below), and the planned size is corrected to about 29,500. The slice budgets
+at its own ports follow from the top's and are set in the slice's constraints. They
 are rebudgeted from flat timing across both levels (to be measured, flat timing run).
 
 Dependent reads

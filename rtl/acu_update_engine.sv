@@ -124,7 +124,13 @@ module acu_update_engine
 
   always_comb begin
     mode_word = tag_entry;
-    mode_word[2*tag_host+:2] = mode;
+    // A loop of constant slices, because the sign-off flow's Yosys read a variable part-select write here
+    // differently from the simulators and wrote tag words with bad parity.
+    for (int host = 0; host < NUM_HOSTS; host++) begin
+      if (tag_host == 4'(host)) begin
+        mode_word[2*host+:2] = mode;
+      end
+    end
     mode_word[TAG_VALID] = 1'b1;
     mode_word[TAG_PARITY] = tag_entry[TAG_PARITY] ^ (^old_bits) ^ (^mode) ^ tag_entry[TAG_VALID] ^ 1'b1;
   end
