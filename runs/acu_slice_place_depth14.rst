@@ -45,3 +45,20 @@ request's acceptance straight from the pins. Counting from the registered accept
 cycle later, with the entry's snapshot corrected by that cycle's request, takes the pins out of the
 path. That change is left for the pass that builds the clock tree. The fast-corner hold miss is on
 the SRAM inputs (their 50 ps hold time) before any hold repair.
+
+Rerun after the tag-mode fix
+----------------------------
+
+The slice was placed again once the tag update wrote its mode with constant slices (the flow's Yosys had read the
+variable part-select write differently from simulation, so the first depth-14 netlist was not the RTL's). Same
+outline and settings. Synthesis gave 22,627 cells, placement 27,439, and::
+
+    ok:   utilization 0.525, target 0.53 +- 0.03
+    ok:   SLVT 0.112 of 27439 cells, at most 0.32
+    slow: setup WNS 6.9 ps, TNS 0.0 ps, hold WNS 11.5 ps
+    fast: setup WNS 185.4 ps, TNS 0.0 ps, hold WNS -12.0 ps
+
+The worst endpoint is now the corrected block entry at edge 7 (``value_s7``, +6.9 ps, the SRAM read through
+SEC-DED and substitution, an estimate on the typical-only SRAM model), with the counts of older requests next
+(+8.6 ps). The layout
+picture in ``runs/acu_slice_place.png`` is from this run.
