@@ -21,10 +21,15 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x34"
 
-# Port budgets of the slice, from the top's side of each crossing (specification, Budgets)
+# Port budgets of the slice, from the top's side of each crossing (specification, Budgets); the same
+# delays stand in both modes
+[[timing.port]]
+name = ["clk", "rst_n", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["req_valid", "req_data*", "req_ready"]
-modes = ["func"]
 input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
@@ -32,7 +37,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["vrd_*"]
-modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
@@ -40,7 +44,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["upd_*", "rsp_*"]
-modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
@@ -48,7 +51,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["dp_*"]
-modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
@@ -56,7 +58,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
