@@ -79,7 +79,8 @@
       "+test=reset_mgmt +seed=8",
       "+test=reset_min +seed=9",
       "+test=backpressure +seed=10",
-      "+test=one_bank +seed=11"
+      "+test=one_bank +seed=11",
+      "+test=sweep +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -19,7 +19,7 @@ SLICE_CHECK = cd $(SLICE_ROOT) && \
   SLICE_TARGETS=flow/acu_slice/targets.cfg
 SLICE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit
 
-.PHONY: slice-synth slice-gpl slice-place slice-check
+.PHONY: slice-synth slice-gpl slice-place slice-check slice-views
 
 # slice-synth: synthesis of acu_slice; the cell count is in reports/.../synth_stat.txt
 slice-synth:
@@ -40,6 +40,12 @@ slice-place:
 	  $(SLICE_OPENROAD) flow/scripts/report_place_timing.tcl > $(SLICE_WORK)/place_timing.rpt
 	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=$(SLICE_WORK)/acu_slice_place.png \
 	  QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) flow/scripts/layout_image.tcl
+
+# slice-views: LEF and one Liberty view a corner of the globally placed slice, for the top's early runs; each
+# corner in a session of its own, since a session with both gives the fast view the slow clock-to-output
+slice-views:
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast
 
 # slice-check: the placed slice and its settings against the floorplan and scan targets
 slice-check:

@@ -20,3 +20,63 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x34"
+
+# Drivers of the clock, reset and test pins, and the scan ports' budgets in shift mode
+[[timing.port]]
+name = ["clk", "rst_n", "mgmt_clk", "mgmt_rst_n", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# the hardened slice, placed eight times
+[[macro]]
+name = "acu_slice"
+lef = "build/acu_slice/results/asap7/acu_slice/base/acu_slice.lef"
+gds = "build/acu_slice/results/asap7/acu_slice/base/6_final.gds"
+lib = { slow = "build/acu_slice/results/asap7/acu_slice/base/acu_slice_slow.lib", fast = "build/acu_slice/results/asap7/acu_slice/base/acu_slice_fast.lib" }
+
+# The functional ports keep their budgets in shift mode, where the clock is ten times slower.
+[[timing.port]]
+name = ["host*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["mc*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

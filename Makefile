@@ -1,0 +1,46 @@
+# Donghae-ACU build entry
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+SIGNOFF := signoff
+
+include model/model.mk
+include tb/bench.mk
+include flow/acu_slice.mk
+include flow/acu_top.mk
+
+.PHONY: help ci ci-function ci-flow ci-early signoff-slice signoff-top signoff
+
+help:
+	@echo "make ci          the landing checks (README, Test)"
+	@echo "make bench       every bench run on the RTL"
+	@echo "make xcheck      four-state reset run in Icarus"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make slice-place slice through detailed placement"
+	@echo "make top-place   top through detailed placement"
+	@echo "make signoff     both levels through the sign-off command"
+
+# landing checks
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slice
+
+ci-flow: slice-gpl
+
+ci-early: ci-flow
+	$(MAKE) slice-views
+	$(MAKE) top-synth
+	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_slice
+	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
+
+# full sign-off of both levels, slice first
+signoff-slice:
+	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS)
+
+signoff-top: signoff-slice
+	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS)
+
+signoff: signoff-top

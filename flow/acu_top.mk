@@ -1,0 +1,45 @@
+# acu_top through placement, with the slices as hardened macros
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_WORK := $(TOP_ROOT)/build/acu_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/acu_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/acu_top/base
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+FLOW_HOME ?= /opt/orfs/flow
+
+# slice views, from the slice flow's abstract
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/acu_slice/results/asap7/acu_slice/base
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/acu_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/acu_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/acu_slice_fast.lib
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites the
+# design's own. DFFHQx4 is barred since the kit has no scan flop of that size.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/acu_top/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+  $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)')
+TOP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/acu_top/report_$(1).tcl RUN_LOG_NAME_STEM=top_report_$(1)
+
+.PHONY: top-views top-synth top-place
+
+# top-views: stops at once when a slice view is missing
+top-views:
+	@for view in $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST); do \
+	  test -f $$view || { echo "top: slice view $$view is missing"; exit 1; }; \
+	done
+
+# top-synth: synthesis of acu_top with the slices as black boxes, and its own cell count (CI)
+top-synth: top-views
+	$(TOP_ORFS) synth
+	$(call TOP_REPORT,synth)
+
+# top-place: floorplan, grid, global and detailed placement, then placed timing, congestion and a picture
+top-place: top-synth
+	$(TOP_ORFS) place
+	$(call TOP_REPORT,place)
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OR_ARGS=-gui \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/acu_top/image_place.tcl RUN_LOG_NAME_STEM=top_image_place
