@@ -87,7 +87,8 @@
   "model": "tb/acu_ref_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "acu_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -1716,6 +1716,10 @@ module acu_tb;
     bit long_done;
     int block;
     longint accepted_before;
+    longint issued_cycle;
+    longint cut_cycle;
+    logic [13:0] last_generation;
+    bit last_known;
     command_t release_command;
     power_up();
     traffic_defaults();
@@ -1736,8 +1740,14 @@ module acu_tb;
         long_done = 1;
       end
     join_none
+    wait (command_issued);
+    command_issued = 0;
+    issued_cycle = cycle;
+    last_generation = model.blocks[7][127].generation;
+    last_known = model.blocks[7][127].generation_known;
     wait_mgmt_cycles(30);
     accepted_before = scoreboard.accepted_count;
+    cut_cycle = cycle;
     pulse_mgmt_reset(6, 0.41);
     wait (long_done);
     if (scoreboard.accepted_count - accepted_before < 30)
@@ -1760,6 +1770,15 @@ module acu_tb;
       if (result != RESULT_REJECTED && result != RESULT_OK)
         error($sformatf("READ_ENTRY during the wind-up: result %0d", result));
     end
+
+    // The cut-off add sends no update after the reset, and it had too few cycles to reach its last block
+    // before, so that block keeps its generation.
+    wait_cycles(2000);
+    wait_main_ready(3000, ok);
+    run_command(make_command(CMD_READ_ENTRY, 1023, 0, 0, 0), 1, result, value, completed);
+    if (completed && result == RESULT_OK && last_known && cut_cycle + 20 - issued_cycle < 1023 && value[13:0] != last_generation)
+      error($sformatf("block 1023 has generation %0d, not %0d: the add went on after the management reset",
+                      value[13:0], last_generation));
 
     // a one-block release right after main ready returns, with its verdicts draining slowly
     block = 8 * 50 + 4;
@@ -2057,6 +2076,221 @@ module acu_tb;
     drain(2000);
   endtask
 
+  // a command that must finish within a bound while traffic goes on; a hang stops the run at once
+  task automatic bounded(int code, int block, int count, logic [31:0] arg_host, logic [31:0] arg_flip, int limit,
+                         string what);
+    bit command_done;
+    longint start;
+    command_done = 0;
+    fork
+      begin
+        command(code, block, count, arg_host, arg_flip);
+        command_done = 1;
+      end
+    join_none
+    start = cycle;
+    while (!command_done && cycle - start < limit) wait_cycles(1);
+    if (!command_done) fail_now($sformatf("%s: %s not done in %0d cycles", what, command_name(code), limit));
+  endtask
+
+  // rows that differ from a written row in one address bit, in every bank of every slice
+  task automatic sweep_rows();
+    int index;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      grant(8 * 256 * bank, 8, 1, 1, 1);
+      grant(8 * (256 * bank + 255), 8, 1, 1, 1);
+    end
+    for (int c = 0; c < NUM_SLICES; c++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        send(0, make_request(0, 1, chance(50), c, 256 * bank, 0));
+        send(0, make_request(0, 1, chance(50), c, 256 * bank + 255, 0));
+        for (int k = 0; k < 8; k++) begin
+          index = 256 * bank + (1 << k);
+          send(0, make_request(0, 1, chance(50), c, index, 0));
+          index = 256 * bank + (255 ^ (1 << k));
+          send(0, make_request(0, 1, chance(50), c, index, 0));
+        end
+      end
+    end
+    wait_idle(2000);
+  endtask
+
+  // every host's counter in every slice, with neighbouring counters at different values
+  task automatic sweep_counters();
+    for (int h = 0; h < NUM_HOSTS; h++)
+      for (int c = 0; c < NUM_SLICES; c++)
+        for (int k = 0; k < 1 + (h + c) % 4; k++)
+          send(h / 4, make_request(h / 4, h, chance(50), c, 900 + k, chance(30)));
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k <= p; k++) send(p, make_request(p, pick_host(p, 1), chance(50), random_below(8), 900, 0));
+    wait_idle(2000);
+    for (int h = 0; h < NUM_HOSTS; h++) begin
+      for (int c = 0; c < NUM_SLICES; c++) read_counter(c, h);
+      if (h % 4 == 3) read_port_counter(h / 4);
+    end
+  endtask
+
+  // Slices that take a code position: half of them for the bitmap, tag and state bits, which requests show, two
+  // for the generation bits and one for the check bits, which only READ_ENTRY shows.
+  function automatic bit ecc_slice(int position, int channel);
+    if (position < 42) return channel % 2 == position % 2;
+    if (position < 56) return channel % 4 == position % 4;
+    return channel == position % 8;
+  endfunction
+
+  // One inverted bit at each code position of an entry must be corrected. The entries are shared under a tag
+  // that only host 0 may use, so a wrong read bitmap, write bitmap, tag or state bit shows in a request's
+  // verdict; the generation and check bits are read back with READ_ENTRY.
+  task automatic sweep_ecc();
+    int first;
+    int block;
+    int host;
+    int tag;
+    first = 8 * 640;
+    tag = 8'h5A;
+    grant(first, 8 * 64, 0, 1, 0, 1, tag);
+    set_tag_mode(0, tag, MODE_COHERENT);
+    for (int position = 0; position < 64; position++)
+      for (int c = 0; c < NUM_SLICES; c++)
+        if (ecc_slice(position, c)) inject_block(first + 8 * position + c, position, 0, 0);
+    for (int position = 0; position < 42; position++) begin
+      for (int c = 0; c < NUM_SLICES; c++) begin
+        if (!ecc_slice(position, c)) continue;
+        block = first + 8 * position + c;
+        host = position < 32 ? position % 16 : 0;
+        send(host / 4, make_request(host / 4, host, position >= 16 && position < 32, c, block / 8, 0));
+        send(0, make_request(0, 0, 0, c, block / 8, 0));
+      end
+    end
+    wait_idle(2000);
+    for (int position = 42; position < 64; position++)
+      for (int c = 0; c < NUM_SLICES; c++)
+        if (ecc_slice(position, c)) read_entry(first + 8 * position + c);
+
+    // two inverted bits in every slice
+    for (int c = 0; c < NUM_SLICES; c++) inject_block(first + c, 5 * c + 2, 63 - 3 * c, 1);
+    for (int c = 0; c < NUM_SLICES; c++) begin
+      send(0, make_request(0, 0, 0, c, first / 8, 0));
+      send(1, make_request(1, 5, 1, c, first / 8, 0));
+      send(2, make_request(2, 8, 0, c, first / 8, 0));
+    end
+    wait_idle(500);
+    read_entry(first + 3);
+    grant(first, 8, 0, 1, 1);
+    for (int c = 0; c < NUM_SLICES; c++) send(0, make_request(0, 0, 1, c, first / 8, 0));
+    wait_idle(500);
+  endtask
+
+  // Releases held back by stalled verdicts fill every slice's window, twice with different fields, and then a
+  // tag update comes in behind the deep entries.
+  task automatic fill_window(int first_index, int host, bit read, bit write);
+    bit command_done;
+    longint start;
+    for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 1;
+    for (int c = 0; c < NUM_SLICES; c++) send(c % 4, make_request(c % 4, 4 * (c % 4) + 3, 0, c, first_index, 0));
+    wait_cycles(40);
+    command_done = 0;
+    fork
+      begin
+        revoke(8 * first_index, 8 * 20, host, read, write);
+        command_done = 1;
+      end
+    join_none
+    wait_cycles(400);
+    if (command_done) error("a release finished while verdicts older than it were held");
+    for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 0;
+    start = cycle;
+    while (!command_done && cycle - start < 2000) wait_cycles(1);
+    if (!command_done) fail_now("release with a full window never finished");
+    for (int index = first_index - 1; index <= first_index + 20; index++) begin
+      for (int c = 0; c < NUM_SLICES; c++) begin
+        send(host / 4, make_request(host / 4, host, chance(50), c, index, 0));
+        send(3, make_request(3, 14, chance(50), c, index, 0));
+      end
+    end
+    wait_idle(2000);
+  endtask
+
+  task automatic sweep_window();
+    grant(8 * 100, 8 * 20, 2, 1, 1);
+    grant(8 * 100, 8 * 20, 14, 1, 0);
+    grant(8 * 243, 8 * 20, 5, 1, 1);
+    grant(8 * 243, 8 * 20, 14, 0, 1);
+    fill_window(100, 2, 1, 1);
+    fill_window(243, 5, 1, 0);
+    grant(8 * 60, 8, 6, 1, 1, 1, 21);
+    bounded(CMD_SET_TAG_MODE, 0, 0, tag_mode_host(6, 21, MODE_COHERENT), 0, 1000, "tag update after the fill");
+    for (int c = 0; c < NUM_SLICES; c++) send(1, make_request(1, 6, chance(50), c, 60, 0));
+    wait_idle(500);
+    bounded(CMD_SET_TAG_MODE, 0, 0, tag_mode_host(6, 21, MODE_READ_ONLY), 0, 1000, "tag downgrade after the fill");
+    for (int c = 0; c < NUM_SLICES; c++) send(1, make_request(1, 6, 1, c, 60, 0));
+    wait_idle(500);
+  endtask
+
+  // Four ports keep one block of each slice in turn busy in every cycle. Each update's slot is located in the
+  // verdict stream, its block write must find a slot in the saturated bank, and an entry read must get in.
+  task automatic sweep_saturated();
+    int block;
+    int open_tag;
+    int closed_tag;
+    open_tag = 31;
+    closed_tag = 32;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      grant(8 * 520, 8, 4 * p + 1, 1, 1, 1, open_tag);
+      set_tag_mode(4 * p + 1, open_tag, MODE_COHERENT);
+    end
+    forged_pct = 0;
+    range_pct = 0;
+    for (int c = 0; c < NUM_SLICES; c++) begin
+      block = 8 * 520 + c;
+      wait_idle(300);
+      for (int p = 0; p < NUM_PORTS; p++) stream(p, 4 * p + 1, block, 50);
+      traffic_on = 1;
+      wait_cycles(30);
+      slot_channel = c;
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(3 + random_below(10));
+        case (k)
+          0: bounded(CMD_ADD_EXTENT, block, 1, extent_host(1, 0, 0, 1, closed_tag), 0, 600, "slot");
+          1: bounded(CMD_ADD_EXTENT, block, 1, extent_host(1, 0, 0, 1, open_tag), 0, 600, "slot");
+          2: bounded(CMD_SET_TAG_MODE, 0, 0, tag_mode_host(5, open_tag, MODE_READ_ONLY), 0, 600, "slot");
+          default: bounded(CMD_SET_TAG_MODE, 0, 0, tag_mode_host(5, open_tag, MODE_COHERENT), 0, 600, "slot");
+        endcase
+        slot_check_end();
+      end
+      slot_channel = -1;
+      bounded(CMD_READ_ENTRY, block, 0, 0, 0, 400, $sformatf("saturated slice %0d", c));
+      bounded(CMD_ADD_EXTENT, block + 8, 1, extent_host(9, 1, 0, 0, 0), 0, 400, $sformatf("saturated slice %0d", c));
+      bounded(CMD_READ_COUNTER, c, 0, 32'(1), 0, 400, $sformatf("saturated slice %0d", c));
+      for (int p = 0; p < NUM_PORTS; p++) stop_stream(p);
+      traffic_on = 0;
+    end
+    wait_idle(500);
+  endtask
+
+  // +test=sweep
+  task automatic test_sweep();
+    longint mark;
+    power_up();
+    traffic_defaults();
+    mark = cycle;
+    sweep_rows();
+    $display("sweep: rows %0d cycles", cycle - mark);
+    mark = cycle;
+    sweep_counters();
+    $display("sweep: counters %0d cycles", cycle - mark);
+    mark = cycle;
+    sweep_ecc();
+    $display("sweep: code bits %0d cycles", cycle - mark);
+    mark = cycle;
+    sweep_window();
+    $display("sweep: window %0d cycles", cycle - mark);
+    mark = cycle;
+    sweep_saturated();
+    $display("sweep: saturated slices %0d cycles", cycle - mark);
+    drain(2000);
+  endtask
+
   // run control
   task automatic finish_run();
     drain(4000);
@@ -2133,7 +2367,7 @@ module acu_tb;
     $display("test %s, seed %0d, clk %0.3f ns, mgmt_clk %0.3f ns", test_name, seed, period_ns, 2.0 * mgmt_half_ns);
     case (test_name)
       "workload", "random", "latency", "ordering", "errors", "rejects", "reset_main", "reset_mgmt", "reset_min",
-      "backpressure", "one_bank": test_started = 1;
+      "backpressure", "one_bank", "sweep": test_started = 1;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2223,6 +2457,14 @@ module acu_tb;
     wait (test_started);
     if (test_name == "one_bank") begin
       test_one_bank();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sweep") begin
+      test_sweep();
       finish_run();
     end
   end
