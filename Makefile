@@ -10,7 +10,7 @@ include tb/bench.mk
 include flow/acu_slice.mk
 include flow/acu_top.mk
 
-.PHONY: help ci ci-function ci-flow ci-early signoff-slice signoff-top signoff
+.PHONY: help ci ci-function-top ci-function-slice ci-flow ci-early signoff-slice signoff-top signoff
 
 help:
 	@echo "make ci          the landing checks (README, Test)"
@@ -21,16 +21,20 @@ help:
 	@echo "make top-place   top through detailed placement"
 	@echo "make signoff     both levels through the sign-off command"
 
-# landing checks
-ci: ci-function ci-flow ci-early
+# landing checks; the function checks of both levels and the slice flow run side by side
+ci:
+	$(MAKE) -j 3 THREADS=5 ci-function-top ci-function-slice ci-flow
+	$(MAKE) ci-early
 
-ci-function:
+ci-function-top:
 	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
+
+ci-function-slice:
 	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slice
 
 ci-flow: slice-gpl
 
-ci-early: ci-flow
+ci-early:
 	$(MAKE) slice-views
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_slice

@@ -41,12 +41,12 @@ output_ns = [0.0, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# the hardened slice, placed eight times
+# the hardened slice, placed eight times; its Liberty views come with the routed slice, which also
+# gives the typical view that the command asks for
 [[macro]]
 name = "acu_slice"
 lef = "build/acu_slice/results/asap7/acu_slice/base/acu_slice.lef"
 gds = "build/acu_slice/results/asap7/acu_slice/base/6_final.gds"
-lib = { slow = "build/acu_slice/results/asap7/acu_slice/base/acu_slice_slow.lib", fast = "build/acu_slice/results/asap7/acu_slice/base/acu_slice_fast.lib" }
 
 # The functional ports keep their budgets in shift mode, where the clock is ten times slower.
 [[timing.port]]
