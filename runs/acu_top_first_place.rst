@@ -41,22 +41,31 @@ figures. The second run listed the scan ports among the worst paths::
     g_slice[7].u_slice/scan_in[2] (acu_slice)  870.00 1197.80 -327.80 (VIOLATED)
 
 In functional mode ``scan_en`` is 0, so ``func.sdc`` now bounds the scan ports by one shift period instead of a
-1 GHz port budget. It also had chain 39 on ``mgmt_clk``, but the RTL gives the top chains 0 to 7 and the slices
-8 to 39, so the management chain is now taken as chain 7 in ``shift.sdc``. The scan step has to follow that.
+1 GHz port budget. Both SDC files also took chain 39 as the ``mgmt_clk`` chain, but the RTL gives the top chains 0
+to 7 and the slices 8 to 39, so ``shift.sdc`` now takes chain 7. The scan step has to follow that.
 
-======================================= ======================= =======================
-Figure                                  second run              third run (SDC fixed)
-======================================= ======================= =======================
-synthesized logic cells (plan 22,000)   27,330 (124%)           27,330 (124%)
-setup WNS / TNS at SS                   -391.7 / -9,802 ps      -372.4 / -2,366 ps
-hold WNS at FF, before hold repair      -25.6 ps                -25.6 ps
-global placement                        30.9 min                23.4 min
-resizing, detailed placement            3.5, 1.5 min            4.5, 1.2 min
-======================================= ======================= =======================
+======================================= ================== ================== ==================
+Figure                                  second run         third run          fourth run
+======================================= ================== ================== ==================
+change                                                     scan ports bounded port buffers at
+                                                                              pins, new RTL
+synthesized logic cells (plan 22,000)   27,330 (124%)      27,330 (124%)      26,783 (122%)
+setup WNS / TNS at SS                   -391.7 / -9,802 ps -372.4 / -2,366 ps -161.8 / -705 ps
+hold WNS at FF, before hold repair      -25.6 ps           -25.6 ps           -25.6 ps
+port buffers over 10 um from the pin    not counted        5,716              none (5.5 um)
+global placement                        30.9 min           23.4 min           26.5 min
+resizing, detailed placement            3.5, 1.5 min       4.5, 1.2 min       4.7, 1.6 min
+======================================= ================== ================== ==================
 
-Synthesis took about 2 minutes and the floorplan stages about 6. The synthesized count splits into 13,482
-registers, 13,848 other logic cells, 2,170 buffers and 2 ties. The 32 slice stations alone hold 9,632 registers
-against the plan's 6,400, because each of them holds three entries.
+Synthesis took about 2 minutes and the floorplan stages about 6, and the fourth run took 54 minutes from a clean
+folder, reports and picture included. In that run the synthesized count splits into 13,442 registers, 13,341 other
+logic cells, 2,170 buffers and 2 ties. The 32 slice stations alone hold 9,632 registers against the plan's 6,400,
+because each of them holds three entries.
+
+Global placement left a feedthrough buffer anywhere on the straight line from its pin to the slice pin, up to
+147.7 um away for the register port. ``port_buffers.tcl`` now moves every port buffer back to its pin after global
+placement, and detailed placement legalizes them: in the fourth run the farthest stood 5.5 um from its pin, and the
+band holds all 10,040 buffers of the south ports.
 
 Paths
 -----
@@ -72,40 +81,81 @@ channel decode and the host mask check (second run)::
      ...    1344.6 ^ g_port[3].u_host_port.reject_pulse_q$_SDFF_PN0_/D
                              -391.7   slack (VIOLATED)
 
-The plan loads the raw request at edge 1 and decodes it in the next cycle, but ``acu_host_port`` decodes ahead of
-its input register, so the decode shares the cycle with the 450 ps input budget. The placer also pulled the host
+The plan loads the raw request at edge 1 and decodes it in the next cycle, but ``acu_host_port`` then decoded ahead
+of its input register, so the decode shared the cycle with the 450 ps input budget. The placer also pulled the host
 port's registers up to 500 um west of its pins, towards the update sequencer that writes its mask and reads its
-reject counter. Next are ``host3_req_ready`` and ``host0_req_ready`` (-68 and -40 ps, an AND with the reset after
-the ready register) and the response collector's ``ack_count`` (-34 ps), whose inputs come from all eight slices.
+reject counter. The RTL of the fourth run registers the request first, and those paths pass.
+
+In the fourth run the worst paths are these:
+
+=========================================== ========= =================================================================
+Endpoint                                    Slack ps  Path
+=========================================== ========= =================================================================
+``host3_req_ready``, ``host0_req_ready``    -162,     the main reset synchronizer at the west end, ANDed into each
+                                            -124      port's ready after its register, then up to 700 um to the pin
+``u_collector.ack_count[7:3]``              -112 to   the response collector adds the acknowledges of all eight slices
+                                            -37       in one cycle (13 levels of logic)
+``g_slice[7].u_slice/req_data``             +68       station to slice across 329 um (next section)
+=========================================== ========= =================================================================
 
 The request hop from port station p to the slice stations of slice c had these slacks (ps) and distances between
-the two registers (um) in the third run:
+the two registers (um) in the fourth run:
 
 ====== ============ ============ ============ ============ ============ ============ ============ ============
 Port   slice 0      slice 1      slice 2      slice 3      slice 4      slice 5      slice 6      slice 7
 ====== ============ ============ ============ ============ ============ ============ ============ ============
-0      640 (72)     640 (71)     608 (38)     624 (154)    510 (277)    454 (368)    448 (396)    448 (396)
-1      658 (6)      662 (89)     648 (3)      651 (111)    551 (226)    492 (332)    489 (351)    490 (341)
-2      523 (310)    523 (309)    523 (306)    564 (204)    655 (10)     657 (85)     653 (110)    647 (2)
-3      419 (412)    419 (413)    420 (407)    455 (314)    602 (144)    625 (34)     642 (85)     641 (88)
+0      656 (16)     628 (23)     654 (6)      616 (157)    481 (295)    418 (392)    416 (405)    415 (413)
+1      636 (94)     636 (90)     640 (70)     655 (9)      562 (214)    504 (316)    498 (348)    498 (340)
+2      495 (181)    494 (184)    502 (329)    546 (223)    655 (10)     655 (3)      655 (4)      667 (7)
+3      429 (417)    428 (419)    432 (398)    494 (301)    576 (162)    638 (103)    634 (28)     638 (103)
 ====== ============ ============ ============ ============ ============ ============ ============ ============
 
-No hop is the planned 790 um, because the placer put the stations of slices 0 to 2 near x = 350 um and those of
-slices 5 to 7 near x = 650 um. The long wire then lies between a station and its slice, on the arbiter's
-combinational path into the slice, whose slack falls with the distance: 119 ps at 346 um for slice 0 and 127 ps at
-303 um for slice 7, against 337 ps at 48 um for slice 3. Holding the stations beside their slices is the subject
-of *Top placement with unit regions*.
+No hop is the planned 790 um, because the placer put the stations of slices 0 to 2 near x = 340 um and those of
+slices 5 to 7 near x = 640 um (the mean x of each station's registers, within 20 um in the second and fourth runs). The long wire then lies between a
+station and its slice, on the arbiter's combinational path into the slice, whose slack falls with the distance:
+129 ps at 342 um for slice 0 and 68 ps at 329 um for slice 7, against 273 ps at 35 um for slice 3. Holding the
+stations beside their slices is the subject of *Top placement with unit regions*.
 
 Congestion
 ----------
 
-A global route of the second run's placement (``global_route -allow_congestion``) had no overflow on any layer.
-M3 was the fullest at 40% of its resources (the feedthrough columns), M2 and M4 near 30%, and M7 0.1%. Total
-wirelength was 1.13 m.
+A global route of the fourth run's placement (``global_route -allow_congestion``) had no overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1338282        395175           29.53%             0 /  0 /  0
+    M3             1590254        546562           34.37%             0 /  0 /  0
+    M4             1301961        369414           28.37%             0 /  0 /  0
+    M5             1188816        319450           26.87%             0 /  0 /  0
+    M6              888336        173346           19.51%             0 /  0 /  0
+    M7              784793           883            0.11%             0 /  0 /  0
+
+Total wirelength was 1.13 m. With the buffers at the pins, M3 fell from 40% (second run) to 34% and M5 rose from
+19% to 27%.
+
+Early check
+-----------
+
+``signoff run --early`` on the synthesized netlist, with a trial configuration that named the provisional slice
+views, passed ``exceptions`` and ``constrained`` in both modes (``rst_n`` and ``mgmt_rst_n`` are timed by their
+maximum delays alone, as intended). ``sdc`` failed on two kinds of item::
+
+    fail driver/func: clk, mgmt_clk, mgmt_rst_n and 33 more: driven by BUFx2_ASAP7_75t_R, and no [[timing.port]] gives its driver
+    fail input_delay/shift: dp0_rd_in[0], dp0_rd_in[100], dp0_rd_in[101] and 9245 more: no [[timing.port]] gives input_ns
+    fail derate/func: g_slice[0].u_slice, g_slice[1].u_slice, g_slice[2].u_slice and 5 more: derated 5%, with a typical view only
+
+The specification's limits give budgets to the functional ports in functional mode only, so the clocks, resets,
+test and scan ports, and every port in shift mode, need ``[[timing.port]]`` entries in the top's own sign-off
+configuration. With such entries (the functional budgets again in shift mode, 500 ps for the scan ports in shift
+mode) only the derate items were left. We have not confirmed their cause. Our best reading is that the provisional
+views give the same timing at the slow and typical corners, and then the items go once the slice's own views exist.
+If the slice brings a typical view only, both SDC files need a 10% derate on the slices. The check took 8 to 10
+minutes with four threads and 21 minutes with one.
 
 Not done
 --------
 
-No scan swap or chains, no clock tree and no routing at the top. The slice views, the hop slacks and the hold
-figure are estimates on the provisional abstract. Hold is not repaired before the clock tree, so the -25.6 ps is
-only a pointer.
+No scan swap or chains, no clock tree and no routing at the top, so ``post_cts.tcl`` and ``layer_rc.tcl`` have
+not run yet. The slice views, the hop slacks and the hold figure are estimates on the provisional abstract. Hold is
+not repaired before the clock tree, so the -25.6 ps (``dp_rd_in`` into the slices at FF, one port buffer from the
+pin) is only a pointer. The ``rst_n`` wire to slice 7 reaches its pin with a 650 ps slew, because the provisional
+views carry no transition limit on their pins.

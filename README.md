@@ -12,19 +12,24 @@ lets the data-path buses pass through. The kit is ASAP7 and the main clock runs 
 The picture is the placed slice: the five SRAMs in one row across the middle, the request-side logic above them,
 the check and verdict logic below, and the M5 and M6 supply straps.
 
-**Status: not signed off.** Both levels are placed at full size. Clock trees, routing, GDS and the sign-off runs
-of the layout are the next pass, and every miss so far is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are placed at full size. The slice meets 1.0 GHz after placement; the top
+misses by 162 ps on two paths that need RTL changes (each host port's ready is gated by a reset synchronizer at
+the west end of the row, and the response collector adds eight slices' acknowledges in one cycle). Clock trees,
+routing, GDS and the sign-off runs of the layout are the next pass, and every miss of the sign-off command so far
+is listed in `signoff/pending`.
+
+![Placed top](runs/acu_top_place.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Main clock at SS, slice | 1.0 GHz | setup WNS +6.9 ps, TNS 0 after placement (ideal clocks) | `runs/acu_slice_place_depth14.rst` |
-| Main clock at SS, top | 1.0 GHz | see `runs/acu_top_place.rst` | top placement run |
+| Main clock at SS, top | 1.0 GHz | setup WNS -161.8 ps, TNS -705 ps after placement (ideal clocks, provisional slice abstract) | `runs/acu_top_first_place.rst`, fourth run |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench, commit of this README |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,627 synthesized (window depth 14), 27,439 placed | slice flow synthesis and placement |
-| Top cells | about 22,000 planned | 29,502 synthesized, slices as black boxes | top flow synthesis |
+| Top cells | about 22,000 planned, corrected to 29,000 | 28,955 synthesized (26,783 without buffers and ties), slices as black boxes | top flow synthesis, fourth run |
 | Slice utilization | 53% | 52.5% | slice placement |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | SLVT share | at most 32% | 11.2% of slice cells | slice target check |
