@@ -9,7 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # The platform sets DONT_USE_CELLS after the design's config, so the list goes
 # on the command line. DFFHQx4 has no scan twin.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is not safe to run in parallel, so it runs alone under 'make ci'.
+SLICE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_ROOT)/flow/acu_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=6 DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')

@@ -17,7 +17,8 @@ TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/acu_slice_fast.lib
 # DONT_USE_CELLS goes on the command line because the platform overwrites the
 # design's own. DFFHQx4 is barred since the kit has no scan flop of that size.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is not safe to run in parallel, so it runs alone under 'make ci'.
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/acu_top/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
