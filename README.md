@@ -35,7 +35,7 @@ is listed in `signoff/pending`.
 | SLVT share | at most 32% | 11.2% of slice cells | slice target check |
 | Static IR drop | 1.5% per level | not run yet | |
 | Hold at FF | met | -12.0 ps on SRAM inputs before hold repair | slice placement |
-| Mutants caught | 85% of 30, 70% of 20 in control | 20 of 30; control met | sign-off mutant check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 20 of 30 and control met, before the sweep run was added | sign-off mutant check |
 
 Figures on the SRAM paths rest on the kit's typical-only SRAM model and are estimates.
 
@@ -45,8 +45,9 @@ Figures on the SRAM paths rest on the kit's typical-only SRAM model and are esti
 
 runs the landing checks: the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels,
 the slice flow through global placement with its placement and target checks, and `signoff run --early` on the
-placed slice and on the top's synthesized netlist. It needs the tools below on the `PATH` and takes about
-45 minutes on 8 cores.
+placed slice and on the top's synthesized netlist. It needs the tools below on the `PATH`. From the separate
+steps we expect about an hour on 15 cores, most of it in the bench's Verilator builds, the mutant checks and the
+top's early run; a whole run from a clean checkout has not been timed yet.
 
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
 `make model` (the protocol models, outside CI), `make slice-place`, `make top-place` and `make signoff`.
