@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF := signoff
 
 include model/model.mk

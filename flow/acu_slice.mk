@@ -4,7 +4,7 @@ SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SLICE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 SLICE_WORK := $(SLICE_ROOT)/build/acu_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/acu_slice/base
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list goes
 # on the command line. DFFHQx4 has no scan twin.

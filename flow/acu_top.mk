@@ -6,7 +6,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/acu_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/acu_top/base
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # slice views, from the slice flow's abstract
 TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/acu_slice/results/asap7/acu_slice/base
