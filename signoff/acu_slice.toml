@@ -3,7 +3,7 @@ include = "signoff/acu_slice.limits.toml"
 design = "designs/acu_slice.json"
 
 [files]
-synth = "build/acu_slice/results/asap7/acu_slice/base/1_synth.v"
+synth = "build/acu_slice/results/asap7/acu_slice/base/1_2_yosys.v"
 odb = "build/acu_slice/results/asap7/acu_slice/base/6_final.odb"
 gds = "build/acu_slice/results/asap7/acu_slice/base/6_final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/acu_top.limits.toml"
 design = "designs/acu_top.json"
 
 [files]
-synth = "build/acu_top/results/asap7/acu_top/base/1_synth.v"
+synth = "build/acu_top/results/asap7/acu_top/base/1_2_yosys.v"
 odb = "build/acu_top/results/asap7/acu_top/base/6_final.odb"
 gds = "build/acu_top/results/asap7/acu_top/base/6_final.gds"
 

@@ -96,11 +96,14 @@ proc data_pins {insts} {
   return $pins
 }
 
-# The launching register of a path, whose pins run from the end back to the clock
+# The register or slice that launches a path, whose pins run from the end back to the clock
 proc launch {path} {
   foreach pin [lreverse [[$path path] pins]] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [$inst findITerm D] ne "NULL"} {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[$inst findITerm D] ne "NULL" || [[$inst getMaster] isBlock]} {
       return $inst
     }
   }
@@ -142,7 +145,7 @@ report_checks -scenes slow -path_delay max -from $start_pin -to $end_pin \
 
 # The arbiter feeds each slice combinationally from its stations.
 say ""
-say "slice request pins at the slow corner: slack ps (distance um from the launching register)"
+say "slice request pins at the slow corner: slack ps (distance um from the launching register or slice)"
 foreach inst $slices {
   set name [$inst getName]
   set pins [concat [get_pins $name/req_valid] [get_pins $name/req_data*]]
@@ -152,6 +155,9 @@ foreach inst $slices {
   set to [$inst getBBox]
   set centre [expr {([$to xMin] + [$to xMax]) / 2}]
   set distance [expr {(abs([$from xMin] - $centre) + abs([$from yMin] - [$to yMax])) / double($dbu)}]
+  if {$start eq $inst} {
+    set distance 0.0
+  }
   say [format "%-24s %7.1f (%4.0f) from %s" [string map {\\ {}} $name] \
     [sta::time_sta_ui [$path slack]] $distance [string map {\\ {}} [$start getName]]]
 }
