@@ -5,7 +5,9 @@ module acu_host_port
   parameter int PORT = 0
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic                  reset_n,
+  input  logic                  test_mode,
   input  logic                  test_enable,
   input  logic                  slices_ready,
 
@@ -43,6 +45,7 @@ module acu_host_port
   logic                 reject_pulse_q;
   logic                 count_load;
   logic                 count_clk;
+  logic                 ready_reset_n;
 
   assign take = host_valid & ready_q;
 
@@ -83,9 +86,17 @@ module acu_host_port
     end
   end
 
-  // Ready also falls with the synchronizer's asynchronous assertion, so that no request is taken at the first
-  // edge of a main reset.
-  assign host_ready = ready_q & reset_n;
+  // Ready also falls with a reset synchronizer's asynchronous assertion, so that no request is taken at the
+  // first edge of a main reset. The port has a synchronizer of its own for this, because the main one stands
+  // at the west end of the row, up to 700 um from the port's pins.
+  acu_reset_sync u_ready_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (ready_reset_n)
+  );
+
+  assign host_ready = ready_q & ready_reset_n;
 
   // host mask
   always_ff @(posedge clk) begin

@@ -1,6 +1,8 @@
 // The response collector registers every slice's response where the row ends and adds up the acknowledges. All
 // eight responses of a cycle are taken together, so no slice ever waits and no ready runs back along the row.
-// At most one counter or entry read is outstanding, so at most one response carries a value.
+// The acknowledges are added in two registered steps (pairs of slices, then the four pair sums), because one
+// eight-way sum does not fit the cycle. At most one counter or entry read is outstanding, so at most one
+// response carries a value.
 module acu_rsp_collector
   import acu_pkg::*;
 (
@@ -19,6 +21,10 @@ module acu_rsp_collector
 
   logic [NUM_SLICES-1:0]               valid_q;
   logic [RSP_BITS-1:0]                 data_q [NUM_SLICES];
+  logic [5:0]                          pair_acks [NUM_SLICES/2];
+  logic [NUM_SLICES/2-1:0]             pair_error;
+  logic [5:0]                          pair_acks_q [NUM_SLICES/2];
+  logic [NUM_SLICES/2-1:0]             pair_error_q;
   logic [7:0]                          ack_sum;
   logic                                error_any;
   logic                                value_any;
@@ -51,16 +57,50 @@ module acu_rsp_collector
     assign data_q[c] = input_q;
   end
 
-  // sum of the acknowledges, error and read value
+  // acknowledges and errors of each pair of slices
+  always_comb begin
+    for (int pair = 0; pair < NUM_SLICES / 2; pair++) begin
+      pair_acks[pair] = '0;
+      pair_error[pair] = 1'b0;
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        if (valid_q[c]) begin
+          pair_acks[pair] = pair_acks[pair] + 6'(data_q[c][RSP_ACKS_LSB +: 5]);
+          pair_error[pair] = pair_error[pair] | data_q[c][RSP_ERROR];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_error_q <= '0;
+      for (int pair = 0; pair < NUM_SLICES / 2; pair++) begin
+        pair_acks_q[pair] <= '0;
+      end
+    end else begin
+      pair_error_q <= pair_error;
+      for (int pair = 0; pair < NUM_SLICES / 2; pair++) begin
+        pair_acks_q[pair] <= pair_acks[pair];
+      end
+    end
+  end
+
+  // total of the pairs
   always_comb begin
     ack_sum = '0;
-    error_any = 1'b0;
+    for (int pair = 0; pair < NUM_SLICES / 2; pair++) begin
+      ack_sum = ack_sum + 8'(pair_acks_q[pair]);
+    end
+  end
+
+  assign error_any = |pair_error_q;
+
+  // read value
+  always_comb begin
     value_any = 1'b0;
     value = '0;
     for (int c = 0; c < NUM_SLICES; c++) begin
       if (valid_q[c]) begin
-        ack_sum = ack_sum + 8'(data_q[c][RSP_ACKS_LSB +: 5]);
-        error_any = error_any | data_q[c][RSP_ERROR];
         value_any = value_any | data_q[c][RSP_COUNTER_VALID];
         value = value | (data_q[c][RSP_COUNTER_LSB +: 32] & {32{data_q[c][RSP_COUNTER_VALID]}});
       end

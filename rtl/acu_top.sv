@@ -257,7 +257,9 @@ module acu_top
       .PORT (p)
     ) u_host_port (
       .clk          (clk),
+      .rst_n        (rst_n),
       .reset_n      (main_reset_n),
+      .test_mode    (test_mode),
       .test_enable  (scan_en),
       .slices_ready (slices_ready),
       .host_valid   (host_valid[p]),
