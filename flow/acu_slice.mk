@@ -20,7 +20,7 @@ SLICE_CHECK = cd $(SLICE_ROOT) && \
   SLICE_TARGETS=flow/acu_slice/targets.cfg
 SLICE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit
 
-.PHONY: slice-synth slice-gpl slice-place slice-check slice-views
+.PHONY: slice-synth slice-gpl slice-place slice-check slice-views slice-cts slice-final slice-final-views
 
 # slice-synth: synthesis of acu_slice; the cell count is in reports/.../synth_stat.txt
 slice-synth:
@@ -42,11 +42,29 @@ slice-place:
 	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=$(SLICE_WORK)/acu_slice_place.png \
 	  QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) flow/scripts/layout_image.tcl
 
+# slice-cts: clock tree, with timing repair against the built tree
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+# slice-final: global and detailed routing, fill, final report and GDS
+slice-final: slice-cts
+	$(SLICE_ORFS) finish
+
 # slice-views: LEF and one Liberty view a corner of the globally placed slice, for the top's early runs; each
 # corner in a session of its own, since a session with both gives the fast view the slow clock-to-output
 slice-views:
 	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow
 	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast
+
+# slice-final-views: LEF and the slow, fast and typical Liberty views of the routed slice, each corner in a
+# session of its own, from the functional SDC without the clock's driving cell
+SLICE_VIEW_DIR = $(SLICE_WORK)/views
+SLICE_VIEW = $(SLICE_CHECK) SLICE_VIEW_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+  SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) SLICE_SDC_FILE=flow/acu_slice/func.sdc
+slice-final-views: slice-final
+	$(SLICE_VIEW) SLICE_VIEW_CORNER=slow $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_slow.log
+	$(SLICE_VIEW) SLICE_VIEW_CORNER=fast $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_fast.log
+	$(SLICE_VIEW) SLICE_VIEW_CORNER=typ $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_typ.log
 
 # slice-check: the placed slice and its settings against the floorplan and scan targets
 slice-check:

@@ -26,8 +26,26 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# slang elaborates only acu_slice's hierarchy out of these.
-SLICE_RTL ?= $(ACU_ROOT)/rtl/acu_pkg.sv $(filter-out %/acu_pkg.sv,$(sort $(wildcard $(ACU_ROOT)/rtl/*.sv)))
+SLICE_RTL ?= $(addprefix $(ACU_ROOT)/rtl/, \
+  acu_pkg.sv \
+  acu_slice.sv \
+  acu_req_stage.sv \
+  acu_lookup_pipe.sv \
+  acu_window.sv \
+  acu_update_engine.sv \
+  acu_block_table.sv \
+  acu_tag_table.sv \
+  acu_secded_enc.sv \
+  acu_secded_dec.sv \
+  acu_perm_check.sv \
+  acu_table_init.sv \
+  acu_verdict_queue.sv \
+  acu_violation_counters.sv \
+  acu_feedthrough.sv \
+  acu_sram_256x64.sv \
+  acu_sram_256x34.sv \
+  acu_clock_gate.sv \
+  acu_reset_sync.sv)
 export VERILOG_FILES = $(SLICE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(SLICE_FLOW)/func.sdc
@@ -61,5 +79,13 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
 
-# clock tree and routing
+# clock tree
+# The flow's repair after the tree would time the ports against the ideal
+# clock, so repair runs in post_cts.tcl once the SDC has been read again.
+export PRE_CTS_TCL = $(SLICE_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
+export SLICE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# routing
