@@ -37,7 +37,7 @@ ci-flow: slice-gpl
 
 ci-early:
 	$(MAKE) slice-views
-	$(MAKE) top-synth
+	$(MAKE) top-synth TOP_SLICE_VIEWS=$(SLICE_RESULTS)
 	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_slice
 	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
 

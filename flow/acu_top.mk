@@ -8,8 +8,9 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 export FLOW_HOME ?= /opt/orfs/flow
 
-# slice views, from the slice flow's abstract
-TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/acu_slice/results/asap7/acu_slice/base
+# slice views: those of the routed slice (slice-final-views), or for the landing checks the early abstract
+# of the globally placed slice (TOP_SLICE_VIEWS=$(SLICE_RESULTS))
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/acu_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/acu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/acu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/acu_slice_fast.lib

@@ -9,7 +9,12 @@ read_sdc $::env(SLICE_SDC_FILE)
 # hold repair also covers the shift paths.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Hold repair may use the kit's delay cells, which the flow's dont-use list bars
+# together with every other xp cell. The scan paths between registers of
+# different clock branches took 1,994 of them in the first run.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -62,6 +62,7 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)

@@ -1,8 +1,18 @@
-# Port budgets follow the built tree, so the constraints are read again
-# before timing repair.
+# After the clock tree: constraints again, then timing repair
+
+# Port budgets follow the tree, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# scan_en and test_mode stay free in the flow, as after the floorplan, so that
+# hold repair also covers the shift paths.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Hold repair may use the kit's delay cells, which the flow's dont-use list bars
+# together with every other xp cell.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
