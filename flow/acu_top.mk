@@ -14,6 +14,7 @@ TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/acu_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/acu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/acu_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/acu_slice_fast.lib
+TOP_SLICE_GDS ?= $(TOP_ROOT)/build/acu_slice/results/asap7/acu_slice/base/6_final.gds
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites the
 # design's own. DFFHQx4 is barred since the kit has no scan flop of that size.
@@ -21,8 +22,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # The flow's own makefile is not safe to run in parallel, so it runs alone under 'make ci'.
 TOP_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/acu_top/config.mk WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+  NUM_CORES=6 DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) SLICE_GDS=$(TOP_SLICE_GDS) \
   $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)')
 TOP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/acu_top/report_$(1).tcl RUN_LOG_NAME_STEM=top_report_$(1)
 

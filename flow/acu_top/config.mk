@@ -2,6 +2,8 @@
 
 ACU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(ACU_ROOT)/flow/acu_top
+export TOP_FLOW_DIR = $(TOP_FLOW)
+export TOP_SCRIPTS = $(ACU_ROOT)/flow/scripts
 
 export PLATFORM = asap7
 export DESIGN_NAME = acu_top
@@ -12,6 +14,7 @@ export NUM_CORES ?= 4
 # flow/acu_top.mk names the slice's abstract (LEF and one Liberty view a corner).
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # libraries and corners
 # LVT first gives the flops and clock buffers, and RVT holds the kit's ICG
@@ -53,11 +56,12 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slices.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 
