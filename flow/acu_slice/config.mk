@@ -89,3 +89,4 @@ export SLICE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_global_route.tcl

@@ -43,6 +43,7 @@ TOP_RTL ?= $(addprefix $(ACU_ROOT)/rtl/, \
   acu_reset_sync.sv)
 export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 export SDC_FILE = $(TOP_FLOW)/func.sdc
 # The kit's adder map (FAx1, HAxp5) makes slow carry chains at 1 GHz, so the
 # adders go to the flow's own abc pass, and synth runs none of its own.

@@ -1,0 +1,12 @@
+# Before global routing: layer capacities
+
+# With the platform's 25% reduction on every layer, global routing overflowed
+# vertically in the channel between bank 3 and the tag SRAM (841 edges after 20
+# rounds). Over the SRAMs M5 carries only feedthrough wires, with no pin access
+# below it, so the router gets 90% of M5 and 85% of M3, where the channel's
+# vertical nets run. The horizontal layers keep the platform's figure.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.25
