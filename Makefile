@@ -10,6 +10,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/acu_slice.mk
 include flow/acu_top.mk
+include tests/scan/scan.mk
 
 .PHONY: help ci ci-function-top ci-function-slice ci-flow ci-early signoff-slice signoff-top signoff
 
@@ -20,6 +21,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make slice-place slice through detailed placement"
 	@echo "make top-place   top through detailed placement"
+	@echo "make scan-slice  scan shift through every chain (scan-top, scan-bad)"
 	@echo "make signoff     both levels through the sign-off command"
 
 # landing checks; the function checks of both levels and the slice flow run side by side

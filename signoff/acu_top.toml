@@ -80,3 +80,9 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan step swaps every register but the reset synchronizers' to a scan flop and stitches the top's eight chains after global placement; scan_out[39:8] then carry the slices' chains, which the RTL ties low"
