@@ -11,6 +11,7 @@ include tb/bench.mk
 include flow/acu_slice.mk
 include flow/acu_top.mk
 include tests/scan/scan.mk
+include flow/checks.mk
 
 .PHONY: help ci ci-function-top ci-function-slice ci-flow ci-early signoff-slice signoff-top signoff
 
@@ -22,6 +23,7 @@ help:
 	@echo "make slice-place slice through detailed placement"
 	@echo "make top-place   top through detailed placement"
 	@echo "make scan-slice  scan shift through every chain (scan-top, scan-bad)"
+	@echo "make checks      own checks on the final files (checks-bad: each on its bad input)"
 	@echo "make signoff     both levels through the sign-off command"
 
 # landing checks; the function checks of both levels and the slice flow run side by side

@@ -1,4 +1,4 @@
-# Before global routing: layer capacities
+# Before global routing: layer capacities and clock layers
 
 # With the platform's 25% reduction on every layer, global routing overflowed
 # vertically in the channel between bank 3 and the tag SRAM (841 edges after 20
@@ -10,3 +10,9 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.25
+
+# Clock nets may use M2 and M3 too. Kept to M4 and up, a clock net had only M5
+# for its vertical runs in the channels, and some branches went round the SRAM
+# row: the latest register arrival at FF rose from 264 to 521 ps.
+set_routing_layers -clock M2-M6
+set_routing_layers -signal M2-M6
