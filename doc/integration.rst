@@ -84,6 +84,6 @@ Scan
 The scan ports are on the west edge. With ``test_mode`` 1 the reset synchronizers are bypassed, and with
 ``scan_en`` 1 the 40 chains shift from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on both clocks. 32
 chains run through the slices (four in each) and 8 stay in the top, one of them on ``mgmt_clk``, so drive
-``mgmt_clk`` for that chain. A chain holds at most about 1,300 flops and may invert, because the kit's scan flops
+``mgmt_clk`` for that chain. A chain holds at most 1,870 flops (the top's own ``clk`` chains, 1,392 in a slice and 233 on ``mgmt_clk``) and may invert, because the kit's scan flops
 have an inverting output. The map of chains to registers is written by the scan step (to be produced with the
 hand-off). ``scan_en`` and ``test_mode`` must be 0 in functional operation.

@@ -15,7 +15,8 @@ Levels and clocks
 -----------------
 
 There are two levels. The channel slice ``acu_slice`` is the hardened partition, and ``acu_top`` places it eight
-times as ``u_slice_0`` to ``u_slice_7`` (one generate loop, no parameter override), one slice for each DDR5
+times as slices 0 to 7 (one generate loop, no parameter override, instances ``g_slice[0].u_slice`` to
+``g_slice[7].u_slice``), one slice for each DDR5
 channel. A slice owns 1,024 blocks of 64 MiB and keeps their permission tables. The top holds everything else: the
 host ports, the buses that carry requests and updates along the row of slices, the update sequencer and the
 register port.
@@ -269,17 +270,19 @@ Top
 ========================= ===================== ===========================================================
 Region                    Size                  Contents
 ========================= ===================== ===========================================================
-die                       about 980 x 140 um
+die                       1,088.7 x 152.6 um
 slice row                 8 slices, 6 um apart  slices in channel order from west to east, near the south
                                                 edge
-channels between slices   6 um (12 um at most)  routing only, no cells
+channels between slices   6.8 um (12 at most)   routing only, no cells
 strip above the slices    about 36 um tall      host ports, stations, arbiters, sequencer, collector,
                                                 register port, horizontal buses on M4 and M6
 band below the slices     about 5 um tall       taps, rails and the buffers of the south ports
 ========================= ===================== ===========================================================
 
-Eight slices of 114 um with seven 6 um channels take 954 um of the width, and the band, a slice and the strip take
-136 um of the height. Host port p has its pins on the north edge over the channel between slices 2p and 2p+1.
+The plan's die of about 980 x 140 um assumed a slice of 114 x 94 um. The slice as built is 129.7 x 108.3 um
+(depth-14 window, 53% utilization), so eight slices at a pitch of 136.5 um (79 sites, which leaves channels of
+6.8 um) take 1,085.3 um of the width, and the band (5.4 um), a slice and the strip (about 36 um) take 152.6 um of
+the height. Host port p has its pins on the north edge over the channel between slices 2p and 2p+1.
 ``clk`` and ``rst_n`` enter at the centre of the north edge, and the register port, ``mgmt_clk`` and the scan pins
 at the west end of the strip. Each channel's ``dp`` pins are straight above and below its slice's pins, and its
 ``mc`` pins straight below its verdict pins. Every switching port has a buffer, so the top places about 19,800
@@ -365,8 +368,10 @@ top     8 of its own (7 on ``clk``, 1 on   ``scan_in[39:0]``, ``scan_out[39:0]``
         slices
 ======= ================================== =========================================
 
-A chain holds at most about 1,300 flops, so a load takes about 13 us at the shift clock of 100 MHz. The chain
-lengths are to be measured by the scan step.
+The scan step stitched the slice's chains with 1,391 or 1,392 flops each, and the top's seven ``clk`` chains with
+1,869 or 1,870 and its ``mgmt_clk`` chain with 233. The plan's limit of about 1,300 flops a chain assumed a top of
+22,000 cells. With 13,319 scan flops in the top's own logic and 40 scan ports fixed, a load takes about 19 us at
+the shift clock of 100 MHz.
 
 
 The slice stations hold three entries where the plan had two. The station's ready is a register and so is the

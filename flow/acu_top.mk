@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)')
 TOP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/acu_top/report_$(1).tcl RUN_LOG_NAME_STEM=top_report_$(1)
 
-.PHONY: top-views top-synth top-place
+.PHONY: top-views top-synth top-place top-cts top-final
 
 # top-views: stops at once when a slice view is missing
 top-views:
@@ -46,3 +46,11 @@ top-place: top-synth
 	$(call TOP_REPORT,place)
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OR_ARGS=-gui \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/acu_top/image_place.tcl RUN_LOG_NAME_STEM=top_image_place
+
+# top-cts: clock trees of clk and mgmt_clk, with timing repair against the built trees
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# top-final: global and detailed routing, fill, final report and GDS with the slices' GDS merged in
+top-final: top-cts
+	$(TOP_ORFS) finish
