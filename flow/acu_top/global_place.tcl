@@ -1,7 +1,5 @@
-# After global placement: port buffers back at their pins, arbiters beside
-# their slices, then the scan chains
+# After global placement: port buffers back at their pins, then the scan chains
 
 source [file join $::env(TOP_FLOW_DIR) port_buffers.tcl]
-source [file join $::env(TOP_FLOW_DIR) arbiters.tcl]
 source [file join $::env(TOP_SCRIPTS) top_scan_stitch.tcl]
 global_connect
