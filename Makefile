@@ -13,7 +13,7 @@ include flow/acu_top.mk
 include tests/scan/scan.mk
 include flow/checks.mk
 
-.PHONY: help ci ci-function-top ci-function-slice ci-flow ci-early signoff-slice signoff-top signoff
+.PHONY: help ci ci-function-top ci-function-slice ci-flow ci-early signoff-slice signoff-top signoff-own signoff
 
 help:
 	@echo "make ci          the landing checks (README, Test)"
@@ -45,11 +45,21 @@ ci-early:
 	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_slice
 	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
 
-# full sign-off of both levels, slice first
+# full sign-off of both levels from a clean checkout: the slice to GDS and its views, the sign-off command on it,
+# the top to GDS on those views and the command on it, then the project's own checks on the final layouts. Every
+# step runs even when an earlier one fails (make -k), so that each miss is known.
 signoff-slice:
-	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS)
+	$(MAKE) slice-final-views
+	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --out build/signoff/acu_slice
 
 signoff-top: signoff-slice
-	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS)
+	$(MAKE) top-final
+	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --out build/signoff/acu_top
 
-signoff: signoff-top
+signoff-own:
+	$(MAKE) -k xcheck checks \
+	  scan-slice SCAN_SLICE_DESIGN=$(SLICE_RESULTS)/6_final.odb \
+	  scan-top SCAN_TOP_DESIGN=$(TOP_RESULTS)/6_final.odb
+
+signoff:
+	$(MAKE) -k signoff-top signoff-own

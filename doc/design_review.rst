@@ -104,7 +104,7 @@ marks one that does not exist yet.
      - moderate
      - No chain mixes the clock domains. The top has a chain of its own for the management registers, 40 chains
        in all.
-     - slice target check (four chains, one clock); top chains and the scan shift simulation planned
+     - slice target check (four chains, one clock); scan shift simulation (``make scan-slice``, ``make scan-top``), which shifts each clock's chains alone through all 40 chains; the top's scan step keeps its ``mgmt_clk`` registers on chain 7
    * - DR-12
      - A request with a forged host ID was counted against the host whose ID it carried.
      - moderate

@@ -70,6 +70,11 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# About a thousand endpoints miss setup after the tree, most of them on a
+# slice's stations and arbiter that placement drew away from the slice. Those
+# need a placement change, so repair takes only the worst tenth of the
+# endpoints, which keeps the stage under an hour.
+export TNS_END_PERCENT = 10
 export TOP_SDC = $(SDC_FILE)
 
 # final report
