@@ -81,3 +81,18 @@ So the two levels' registers are within about 30 ps of each other. After the tre
 same placement fault: slice 0's and slice 7's request pins (-233 ps on ``req_valid``, -160 to -186 ps on
 ``req_data``), their ``rsp_ready`` pins (-196 to -207 ps) and the response clock gates of links 6 and 7
 (-313 ps, a clone of the gate placed away from its register).
+
+Timing repair after the tree took the worst tenth of the 990 failing endpoints (``TNS_END_PERCENT = 10``) and
+brought the worst slack from -313.5 to -158.3 ps in 25 minutes, still on slice 0's ``req_valid``. Hold repair
+then found 13,136 endpoints under the 10 ps margin, the worst -177 ps on scan inputs between registers of
+different clock branches, and inserted 127 buffers in 3,450 rounds before the run was stopped. The top was not
+routed in this pass.
+
+Station groups (not kept)
+-------------------------
+
+A second trial moved every register named under a slice's ``g_slice[c]`` (stations, arbiter, link; 1,327 a
+slice) and every gate whose loads all lay in that group or on the slice's pins (2,057 to 2,487 a slice) into the
+strip above the slice, keeping their relative places, before detailed placement. After the tree, before repair,
+it read -637.4 ps (TNS -1,124,365 ps), with ``rsp_ready``, ``vrd_ready`` and slice 0's ``dp_rd_in`` pins
+worst, so the tree no longer balanced the slices against the moved groups. Neither trial is in the flow.

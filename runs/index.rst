@@ -3,20 +3,31 @@ Runs
 
 One line for each run that decided something, newest last. Slack is at SS (setup) and FF (hold) with 5%
 derates and 30 ps and 8 ps of uncertainty, ideal clocks and placement parasitics unless the record says
-otherwise. Overflow is from a trial global route of the placed database (GR) where one was run; DRC counts come with
-detailed routing, which no run has reached yet. Top runs rest on a provisional slice abstract.
+otherwise. Overflow is from a trial global route of the placed database (GR) where one was run, or from the flow's global
+route. DRC counts are the detailed router's own. The first top runs rest on a provisional slice abstract, the
+later ones on the views of the clocked slice.
 
-================================ ========= ========== =========== ========== ======== ===== =========== ==============================
-Run                              Stage     WNS (ps)   TNS (ps)    Hold (ps)  Overflow DRC   Area (um2)  Record
-================================ ========= ========== =========== ========== ======== ===== =========== ==============================
-slice, first RTL, plan outline   placed    +72.2      0           n/a        n/a      n/a   5,281       ``acu_slice_outline.rst``
-slice, depth 8                   placed    +14.5      0           -11.9      n/a      n/a   6,409       ``acu_slice_outline.rst``
-slice, depth 14                  placed    -19.5      -330.9      -11.9      n/a      n/a   not kept    ``acu_slice_place_depth14.rst``
-slice, depth 14, tag-mode fix    placed    +6.9       0           -12.0      n/a      n/a   7,109       ``acu_slice_place_depth14.rst``
-top, provisional slice abstract  placed    -391.7     -9,802      -25.6      n/a      n/a   see record  ``acu_top_first_place.rst``
-top, scan ports bounded          placed    -372.4     -2,366      -25.6      n/a      n/a   see record  ``acu_top_first_place.rst``
-top, buffers at pins, host fix   placed    -161.8     -705        -25.6      0 (GR)   n/a   see record  ``acu_top_first_place.rst``
-top, unit regions                global    n/a        n/a         n/a        n/a      n/a   n/a         ``acu_top_regions.rst``
-================================ ========= ========== =========== ========== ======== ===== =========== ==============================
+=============================== ============== ========= ========== ========= ======== =============== ========== ===============================
+Run                             Stage          WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC             Area (um2) Record
+=============================== ============== ========= ========== ========= ======== =============== ========== ===============================
+slice, first RTL, plan outline  placed         +72.2     0          n/a       n/a      n/a             5,281      ``acu_slice_outline.rst``
+slice, depth 8                  placed         +14.5     0          -11.9     n/a      n/a             6,409      ``acu_slice_outline.rst``
+slice, depth 14                 placed         -19.5     -330.9     -11.9     n/a      n/a             not kept   ``acu_slice_place_depth14.rst``
+slice, depth 14, tag-mode fix   placed         +6.9      0          -12.0     n/a      n/a             7,109      ``acu_slice_place_depth14.rst``
+top, provisional slice abstract placed         -391.7    -9,802     -25.6     n/a      n/a             see record ``acu_top_first_place.rst``
+top, scan ports bounded         placed         -372.4    -2,366     -25.6     n/a      n/a             see record ``acu_top_first_place.rst``
+top, buffers at pins, host fix  placed         -161.8    -705       -25.6     0 (GR)   n/a             see record ``acu_top_first_place.rst``
+top, unit regions               global         n/a       n/a        n/a       n/a      n/a             n/a        ``acu_top_regions.rst``
+slice, clock tree, BUFx2 hold   cts            not met   n/a        -38.5     n/a      n/a             n/a        ``acu_slice_cts.rst``
+slice, clock tree, HB cells     cts            +1.0      0          +10.0     n/a      n/a             7,432      ``acu_slice_cts.rst``
+slice, platform layer capacity  global route   n/a       n/a        n/a       841      n/a             n/a        ``acu_slice_route.rst``
+slice, clocks on M4 to M6       global route   -19.5     -315.9     -543      0        n/a             not kept   ``acu_slice_route.rst``
+slice, clocks from M2           detailed route +1.0 (GR) 0 (GR)     repaired  0        4,576 (round 2) 8,031      ``acu_slice_route.rst``
+top, own ready synchronizers    placed         -114.0    -130.5     -3.2      0 (GR)   n/a             see record ``acu_top_place_6.rst``
+top, same, clock tree           cts            -158.3    -59,163    -177      n/a      n/a             see record ``acu_top_place_6.rst``
+top, arbiters moved             cts, no repair -462.3    -68,958    n/a       n/a      n/a             n/a        ``acu_top_place_6.rst``
+top, station groups moved       cts, no repair -637.4    -1,124,365 -219.4    n/a      n/a             n/a        ``acu_top_place_6.rst``
+=============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").
+
