@@ -32,10 +32,10 @@ ci:
 	$(MAKE) ci-early
 
 ci-function-top:
-	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slice
+	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice
 
 ci-flow: slice-gpl
 

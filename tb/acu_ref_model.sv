@@ -21,6 +21,7 @@ package acu_ref_model;
     logic [13:0] generation;
     bit generation_known;
     int code;
+    bit fields_intact;
   } block_entry_t;
 
   typedef struct {
@@ -157,6 +158,7 @@ package acu_ref_model;
       empty_block.generation = '0;
       empty_block.generation_known = 1;
       empty_block.code = CODE_CLEAN;
+      empty_block.fields_intact = 1;
       empty_tag.modes = '0;
       empty_tag.valid = 0;
       empty_tag.damaged = 0;
@@ -377,6 +379,9 @@ package acu_ref_model;
             index = int'(command.arg_block[12:0]) / NUM_SLICES;
             save_block(channel, index);
             blocks[channel][index].code = command.arg_flip[16] ? CODE_UNCORRECTABLE : CODE_CORRECTED;
+            // two inverted check bits leave the entry's fields as they were
+            blocks[channel][index].fields_intact = command.arg_flip[5:0] >= CODE_BITS - 8 &&
+                                                   command.arg_flip[13:8] >= CODE_BITS - 8;
           end
           outcome.changes_state = 1;
         end
@@ -392,7 +397,7 @@ package acu_ref_model;
           outcome.reads_entry = 1;
           outcome.entry_summary[25:24] = 2'(entry.code);
           outcome.entry_compare_mask[31:24] = 8'hFF;
-          if (entry.code != CODE_UNCORRECTABLE) begin
+          if (entry.code != CODE_UNCORRECTABLE || entry.fields_intact) begin
             outcome.entry_summary[13:0] = entry.generation;
             outcome.entry_summary[21:14] = entry.tag;
             outcome.entry_summary[23:22] = entry.state;

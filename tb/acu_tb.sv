@@ -1718,6 +1718,7 @@ module acu_tb;
     longint accepted_before;
     longint issued_cycle;
     longint cut_cycle;
+    longint held_from;
     logic [13:0] last_generation;
     bit last_known;
     command_t release_command;
@@ -1816,6 +1817,34 @@ module acu_tb;
     wait_main_ready(3000, ok);
     revoke(block, 1, 3, 1, 0);
     probe(0, 3, block, 0, CAUSE_NO_BLOCK);
+
+    // A release that changes no rights waits for verdicts that the memory controllers hold, and a management
+    // reset cuts it off. Main ready must stay 0, and a command must be refused, until its last acknowledge.
+    for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 1;
+    wait_cycles(30);
+    command_issued = 0;
+    fork
+      begin
+        run_command(make_command(CMD_RELEASE_EXTENT, 8 * 16, 8, extent_host(3, 0, 0, 0, 0), 0), 0, result, value,
+                    completed);
+        long_done = 1;
+      end
+    join_none
+    long_done = 0;
+    wait (command_issued);
+    command_issued = 0;
+    wait_cycles(100);
+    pulse_mgmt_reset(4, 0.5);
+    wait (long_done);
+    held_from = cycle;
+    while (cycle - held_from < 150) begin
+      read_status(status, ok);
+      if (ok && status[0]) error("STATUS main ready is 1 while a release cut off by a management reset is held");
+    end
+    command(CMD_READ_ENTRY, 8 * 16, 0, 0, 0);
+    for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 0;
+    wait_main_ready(3000, ok);
+    probe(0, 3, 8 * 16 + 5, 1, CAUSE_ALLOWED);
     drain(2000);
     check_counters(4);
   endtask
@@ -1844,6 +1873,34 @@ module acu_tb;
         read_entry(1);
       end
     end
+  endtask
+
+  // cycles from the release of a main reset until every host port is ready
+  task automatic ready_after_main_reset(output int cycles);
+    bit ok;
+    pulse_main_reset(4, 0.3);
+    cycles = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      cycles++;
+    end while (host_ready != '1 && cycles < 1000);
+    wait_main_ready(2000, ok);
+  endtask
+
+  // In test mode the reset pins reach the registers without their synchronizers, so the ports come up two cycles
+  // sooner after a main reset.
+  task automatic reset_bypass();
+    int synchronized;
+    int bypassed;
+    ready_after_main_reset(synchronized);
+    test_mode = 1'b1;
+    ready_after_main_reset(bypassed);
+    test_mode = 1'b0;
+    $display("reset_min: ports ready %0d cycles after the main reset, %0d in test mode", synchronized, bypassed);
+    if (synchronized - bypassed != 2)
+      error($sformatf("test mode brings the ports up %0d cycles sooner after a main reset, not two",
+                      synchronized - bypassed));
   endtask
 
   // +test=reset_min
@@ -1915,7 +1972,49 @@ module acu_tb;
       wait (command_done);
       recover_and_check(step < handshake, step % 8 == 0, fresh);
     end
+    reset_bypass();
+    probe(0, 1, 0, 1, -1);
     drain(2000);
+  endtask
+
+  // A release of a few blocks in every slice while every verdict is held and one slice takes a request to its last
+  // block every fourth cycle, so each of that slice's window entries waits for more requests than the one before.
+  // The held verdicts then leave one at a time, with pauses long enough for the bench to see the command end, so an
+  // acknowledge that comes before a request taken ahead of the slice's last update has left is caught.
+  task automatic release_by_steps(int rows, int channel);
+    int first;
+    int index;
+    bit command_done;
+    longint start;
+    first = 128 * rows;
+    index = first / 8 + rows - 1;
+    grant(first, 8 * rows, 1, 1, 1);
+    wait_idle(300);
+    for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 1;
+    command_done = 0;
+    command_issued = 0;
+    fork
+      begin
+        revoke(first, 8 * rows, 1, 1, 1);
+        command_done = 1;
+      end
+    join_none
+    wait (command_issued);
+    for (int k = 0; k < 8 * rows + 24; k++) begin
+      if (k >= 12 && k % 4 == 0) send(0, make_request(0, 1, chance(50), channel, index, 0));
+      wait_cycles(1);
+    end
+    for (int step = 0; step < 12 && !command_done; step++) begin
+      for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 0;
+      wait_cycles(1);
+      for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 1;
+      wait_cycles(60);
+    end
+    for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 0;
+    start = cycle;
+    while (!command_done && cycle - start < 2000) wait_cycles(1);
+    if (!command_done) fail_now($sformatf("release of %0d blocks in every slice never finished", rows));
+    wait_idle(500);
   endtask
 
   // +test=backpressure
@@ -1994,6 +2093,7 @@ module acu_tb;
     probe(1, 6, 7, 1, CAUSE_ALLOWED);
     grant(0, 64, 1, 1, 0);
     probe(0, 1, 63, 0, CAUSE_ALLOWED);
+    for (int rows = 2; rows <= 4; rows++) release_by_steps(rows, rows + 1);
 
     // random stalls on every port with commands going on
     traffic_defaults();
@@ -2181,9 +2281,36 @@ module acu_tb;
     wait_idle(500);
   endtask
 
-  // Releases held back by stalled verdicts fill every slice's window, twice with different fields, and then a
-  // tag update comes in behind the deep entries.
-  task automatic fill_window(int first_index, int host, bit read, bit write);
+  // Two inverted check bits make an entry uncorrectable and leave its fields as they were, which READ_ENTRY shows.
+  // Slice c inverts the check bits of rows c + 2 and c + 6, so every pair of rows four apart is tried in two slices,
+  // on a clean entry of the code-bit sweep's extent.
+  task automatic sweep_check_pairs();
+    int row;
+    int blocks [$];
+    for (int c = 0; c < NUM_SLICES; c++) begin
+      row = 1;
+      while (model.blocks[c][640 + row].code != CODE_CLEAN) row++;
+      blocks.push_back(8 * (640 + row) + c);
+      inject_block(blocks[$], CODE_BITS - 8 + (c + 2) % 8, CODE_BITS - 8 + (c + 6) % 8, 1);
+    end
+    foreach (blocks[i]) read_entry(blocks[i]);
+  endtask
+
+  // Tag rows that differ from the code-bit sweep's tag in one address bit stay invalid, so that host 0's reads of
+  // blocks shared under them get the tag mode cause in every slice.
+  task automatic sweep_tag_rows();
+    int tag;
+    tag = 8'h5A;
+    for (int k = 0; k < 8; k++) grant(8 * (720 + k), 8, 0, 1, 0, 1, tag ^ (1 << k));
+    for (int k = 0; k < 8; k++)
+      for (int c = 0; c < NUM_SLICES; c++) send(0, make_request(0, 0, 0, c, 720 + k, 0));
+    wait_idle(500);
+  endtask
+
+  // Releases held back by stalled verdicts fill every slice's window, twice with different fields, then a release
+  // fills it part way, which leaves the entries above it as an earlier command left them. A tag update then comes in
+  // behind the deep entries.
+  task automatic fill_window(int first_index, int host, bit read, bit write, int rows = 20);
     bit command_done;
     longint start;
     for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 1;
@@ -2192,17 +2319,17 @@ module acu_tb;
     command_done = 0;
     fork
       begin
-        revoke(8 * first_index, 8 * 20, host, read, write);
+        revoke(8 * first_index, 8 * rows, host, read, write);
         command_done = 1;
       end
     join_none
-    wait_cycles(400);
+    wait_cycles(20 * rows);
     if (command_done) error("a release finished while verdicts older than it were held");
     for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 0;
     start = cycle;
     while (!command_done && cycle - start < 2000) wait_cycles(1);
     if (!command_done) fail_now("release with a full window never finished");
-    for (int index = first_index - 1; index <= first_index + 20; index++) begin
+    for (int index = first_index - 1; index <= first_index + rows; index++) begin
       for (int c = 0; c < NUM_SLICES; c++) begin
         send(host / 4, make_request(host / 4, host, chance(50), c, index, 0));
         send(3, make_request(3, 14, chance(50), c, index, 0));
@@ -2218,6 +2345,8 @@ module acu_tb;
     grant(8 * 243, 8 * 20, 14, 0, 1);
     fill_window(100, 2, 1, 1);
     fill_window(243, 5, 1, 0);
+    grant(8 * 300, 8 * 9, 2, 1, 1);
+    fill_window(300, 2, 1, 1, 9);
     grant(8 * 60, 8, 6, 1, 1, 1, 21);
     bounded(CMD_SET_TAG_MODE, 0, 0, tag_mode_host(6, 21, MODE_COHERENT), 0, 1000, "tag update after the fill");
     for (int c = 0; c < NUM_SLICES; c++) send(1, make_request(1, 6, chance(50), c, 60, 0));
@@ -2281,6 +2410,8 @@ module acu_tb;
     $display("sweep: counters %0d cycles", cycle - mark);
     mark = cycle;
     sweep_ecc();
+    sweep_check_pairs();
+    sweep_tag_rows();
     $display("sweep: code bits %0d cycles", cycle - mark);
     mark = cycle;
     sweep_window();

@@ -12,11 +12,14 @@ lets the data-path buses pass through. The kit is ASAP7 and the main clock runs 
 The picture is the placed slice: the five SRAMs in one row across the middle, the request-side logic above them,
 the check and verdict logic below, and the M5 and M6 supply straps.
 
-**Status: not signed off.** Both levels are placed at full size. The slice meets 1.0 GHz after placement; the top
-misses by 162 ps on two paths that need RTL changes (each host port's ready is gated by a reset synchronizer at
-the west end of the row, and the response collector adds eight slices' acknowledges in one cycle). Clock trees,
-routing, GDS and the sign-off runs of the layout are the next pass, and every miss of the sign-off command so far
-is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are placed at full size, and the slice has its clock tree and is in
+detailed routing. The slice meets 1.0 GHz after its clock tree and after global routing (placement and
+global-route parasitics). The top misses by 114 ps after placement and by 158 ps after its clock tree, on the
+loops through the slice arbiters of slices 0 and 7 and on the response links, because global placement draws a
+slice's stations, arbiter and link towards the middle of the row. Neither level has a routed GDS or a full
+sign-off run yet, and every miss of the sign-off command so far is listed in `signoff/pending`.
+
+**RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ![Placed top](runs/acu_top_place.png)
 
@@ -24,18 +27,21 @@ is listed in `signoff/pending`.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock at SS, slice | 1.0 GHz | setup WNS +6.9 ps, TNS 0 after placement (ideal clocks) | `runs/acu_slice_place_depth14.rst` |
-| Main clock at SS, top | 1.0 GHz | setup WNS -161.8 ps, TNS -705 ps after placement (ideal clocks, provisional slice abstract) | `runs/acu_top_first_place.rst`, fourth run |
-| Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench, commit of this README |
+| Main clock at SS, slice | 1.0 GHz | setup WNS +1.0 ps, TNS 0 after the clock tree and after global routing (estimated parasitics) | `runs/acu_slice_cts.rst`, `runs/acu_slice_route.rst` |
+| Hold at FF, slice | met | +10.0 ps after the clock tree (3,052 hold cells with global routing) | same |
+| Main clock at SS, top | 1.0 GHz | setup WNS -114.0 ps, TNS -130.5 ps after placement; -158.3 ps after the clock tree and partial repair | `runs/acu_top_place_6.rst` |
+| Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,627 synthesized (window depth 14), 27,439 placed | slice flow synthesis and placement |
-| Top cells | about 22,000 planned, corrected to 29,000 | 28,955 synthesized (26,783 without buffers and ties), slices as black boxes | top flow synthesis, fourth run |
-| Slice utilization | 53% | 52.5% | slice placement |
+| Top cells | about 22,000 planned, corrected to 29,000 | 28,955 synthesized in the fourth run (26,783 without buffers and ties), slices as black boxes | top flow synthesis |
+| Slice utilization | 53% | 52.5% placed, 59% after the clock tree and hold repair | slice placement, global routing |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
-| SLVT share | at most 32% | 11.2% of slice cells | slice target check |
+| Top channels | at most 12 um | 6.8 um | top floorplan |
+| Scan chains | 4 a slice, 8 at the top, no mixed clocks | 4 of 1,391 to 1,392 flops; 7 of 1,869 to 1,870 on `clk` and 1 of 233 on `mgmt_clk` | scan step logs, `make scan-slice` |
+| SLVT share | at most 32% | 10.2% of slice cells after the clock tree, 6.4% of the top's synthesized cells | `make checks-vt` on those databases |
 | Static IR drop | 1.5% per level | not run yet | |
-| Hold at FF | met | -12.0 ps on SRAM inputs before hold repair | slice placement |
-| Mutants caught | 85% of 30, 70% of 20 in control | 20 of 30 and control met, before the sweep run was added | sign-off mutant check |
+| Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.1% branches | sign-off coverage check on the bench of the landing |
+| Mutants caught | 26 of 30, 14 of 20 in control | see `signoff/pending` | sign-off mutant check |
 
 Figures on the SRAM paths rest on the kit's typical-only SRAM model and are estimates.
 
@@ -43,14 +49,19 @@ Figures on the SRAM paths rest on the kit's typical-only SRAM model and are esti
 
     make ci
 
-runs the landing checks: the sign-off command's `lock`, `design`, `bench` and `mutants` checks at both levels,
+runs the landing checks: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels,
 the slice flow through global placement with its placement and target checks, and `signoff run --early` on the
 placed slice and on the top's synthesized netlist. It needs the tools below on the `PATH`. From the separate
-steps we expect about an hour on 15 cores, most of it in the bench's Verilator builds, the mutant checks and the
-top's early run; a whole run from a clean checkout has not been timed yet.
+steps we expect about 90 minutes on 15 cores, most of it in the bench's Verilator builds, the mutant and coverage
+checks (about 17 minutes each at a level) and the top's early run (24 minutes at 3 jobs on a loaded machine); a
+whole run from a clean checkout has not been timed yet.
 
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
-`make model` (the protocol models, outside CI), `make slice-place`, `make top-place` and `make signoff`.
+`make model` (the protocol models, outside CI), the flow stages `make slice-place`, `slice-cts`, `slice-final`,
+`slice-final-views`, `top-place`, `top-cts` and `top-final`, the own checks `make checks` (flat timing across
+both levels, Vt mix, outline and channels, IR drop of both levels added up) and `make checks-bad` (each on its bad
+input), the scan shift runs `make scan-slice`, `scan-top` and `scan-bad`, and `make signoff`, which rebuilds both
+levels to GDS and runs the sign-off command and all of these on them.
 
 ## Tools
 
