@@ -36,7 +36,9 @@ Detailed routing
 ----------------
 
 Detailed routing of the third try is slow. The first round left 17,232 violations, most of them on M2 and M3
-(end-of-line keep-out, spacing and shorts), and took 37 minutes; the second left 4,576 and took 50::
+(end-of-line keep-out, spacing and shorts), and took 37 minutes; the second left 4,576 and took 50. The later
+rounds left 3,993, 726, 279, 177 and 86, and the run was still going when this record was written, so there is
+no routed database, GDS or extracted timing of the slice yet. The first round's count by layer::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     Metal Spacing      209    968      0   1531      0    145      0     44      0      0
