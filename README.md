@@ -41,7 +41,7 @@ sign-off run yet, and every miss of the sign-off command so far is listed in `si
 | SLVT share | at most 32% | 10.2% of slice cells after the clock tree, 6.4% of the top's synthesized cells | `make checks-vt` on those databases |
 | Static IR drop | 1.5% per level | not run yet | |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.1% branches | sign-off coverage check on the bench of the landing |
-| Mutants caught | 26 of 30, 14 of 20 in control | see `signoff/pending` | sign-off mutant check |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 26 of 30 and 14 of 20 | sign-off mutant check on the bench of the landing |
 
 Figures on the SRAM paths rest on the kit's typical-only SRAM model and are estimates.
 
