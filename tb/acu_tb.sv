@@ -2328,7 +2328,7 @@ module acu_tb;
     for (int c = 0; c < NUM_SLICES; c++) mc_stall[c] = 0;
     start = cycle;
     while (!command_done && cycle - start < 2000) wait_cycles(1);
-    if (!command_done) fail_now("release with a full window never finished");
+    if (!command_done) fail_now($sformatf("release of %0d blocks in every slice never finished after the stall", rows));
     for (int index = first_index - 1; index <= first_index + rows; index++) begin
       for (int c = 0; c < NUM_SLICES; c++) begin
         send(host / 4, make_request(host / 4, host, chance(50), c, index, 0));
