@@ -6,19 +6,22 @@ SLICE_WORK := $(SLICE_ROOT)/build/acu_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/acu_slice/base
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Detailed routing repeats exactly only at a fixed thread count.
+SLICE_THREADS ?= 8
+
 # The platform sets DONT_USE_CELLS after the design's config, so the list goes
 # on the command line. DFFHQx4 has no scan twin.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # The flow's own makefile is not safe to run in parallel, so it runs alone under 'make ci'.
 SLICE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_ROOT)/flow/acu_slice/config.mk WORK_HOME=$(SLICE_WORK) \
-  NUM_CORES=6 DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+  NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
 SLICE_CHECK = cd $(SLICE_ROOT) && \
   SLICE_VARS=$(SLICE_WORK)/objects/asap7/acu_slice/base/vars.tcl \
   SLICE_SDC='flow/acu_slice/shift.sdc flow/acu_slice/func.sdc' \
   SLICE_TARGETS=flow/acu_slice/targets.cfg
-SLICE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit
+SLICE_OPENROAD = openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit
 
 .PHONY: slice-synth slice-gpl slice-place slice-check slice-views slice-cts slice-final slice-final-views
 

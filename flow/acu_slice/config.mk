@@ -7,7 +7,7 @@ export SLICE_SCRIPTS = $(ACU_ROOT)/flow/scripts
 export PLATFORM = asap7
 export DESIGN_NAME = acu_slice
 export DESIGN_NICKNAME = acu_slice
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 
 # macros
 SRAM_DIR = $(FLOW_HOME)/platforms/asap7
