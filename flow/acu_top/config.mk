@@ -62,7 +62,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 

@@ -23,9 +23,6 @@ foreach entry $slices {
   incr index
 }
 
-# no cells in the channels
-for {set gap 0} {$gap < 7} {incr gap} {
-  set x1 [expr {$slice_x0 + $gap * $slice_pitch + $slice_width}]
-  set x2 [expr {$x1 + $channel}]
-  create_blockage -region [list $x1 $slice_y $x2 [expr {$slice_y + $slice_height}]]
-}
+# The channels between the slices get no rows (rows.tcl), so no cell can be
+# placed there. A placement blockage over them would be counted in full against
+# every placement region by the global placer (regions.tcl).
