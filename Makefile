@@ -41,9 +41,9 @@ ci-flow: slice-gpl
 
 ci-early:
 	$(MAKE) slice-views
-	$(MAKE) top-synth TOP_SLICE_VIEWS=$(SLICE_RESULTS)
+	$(MAKE) top-synth TOP_SLICE_VIEWS=$(SLICE_EARLY_VIEWS)
 	$(SIGNOFF) run signoff/acu_slice.toml -j $(THREADS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_slice
-	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
+	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) -D slice_views=$(SLICE_EARLY_VIEWS) --out build/signoff/early_top
 
 # full sign-off of both levels from a clean checkout: the slice to GDS and its views, the sign-off command on it,
 # the top to GDS on those views and the command on it, then the project's own checks on the final layouts. Every

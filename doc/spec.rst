@@ -75,7 +75,7 @@ Edge Level Loaded at this edge                Work in the cycle before
 ==== ===== ================================== ===============================================================
 1    top   host port input register           none, the request comes straight from the pins
 2    top   port station beside the host port  channel decode, range check, host mask check
-3    top   slice station beside the slice     one hop along the row, up to about 790 um
+3    top   slice station beside the slice     one hop along the row, up to about 950 um
 4    slice slice input register               the top's round-robin 4:1 arbiter over the slice's stations
 5    slice block SRAM address, window match   bank select, compare with every window entry in the request's set
 6    slice block SRAM read                    address wires to the bank's pins
@@ -288,10 +288,17 @@ at the west end of the strip. Each channel's ``dp`` pins are straight above and 
 ``mc`` pins straight below its verdict pins. Every switching port has a buffer, so the top places about 19,800
 port buffers (18,432 on the feedthrough) and each slice about 2,600.
 
+Inside the strip, the lower 60 rows (16.2 um) above each slice hold that slice's four stations, its arbiter and
+its link, across the slice's width, so the ready loop through the arbiter stays within about 65 um of the slice's
+request pins. The upper rows hold each host port and its port station in a 90 um box under the port's pins, and
+the sequencer, collector and register port take the space that is left. Placement regions put the registers
+there, and the gates follow them. The long hop of every request is then the one between the port station and
+the slice station, as the bus table below has it.
+
 ==================================== =============================== ============================== ========
 Bus                                  Longest route                   Stations                       Layers
 ==================================== =============================== ============================== ========
-request (4 x 101 bits)               about 790 um, port 0 to slice 7 2 on every route               M4, M6
+request (4 x 101 bits)               about 950 um, port 3 to slice 0 2 on every route               M4, M6
 update broadcast (41 bits)           about 900 um                    as needed, latency free        M4, M6
 response (8 x 41 bits)               about 900 um                    as needed                      M4, M6
 verdict (8 x 103 bits)               about 4 um                      none                           M3, M5
@@ -437,10 +444,13 @@ output, 50 ps setup), so they are estimates until the slice's timing runs at SS.
 Request hop
 ~~~~~~~~~~~
 
-The longest hop, from port 0's station to its slice station at slice 7, is about 790 um in one cycle. A ``BUFx4``
-every 100 um or so of M4 (20 ohm and 0.19 fF per um) gives about 0.75 ps per um at SS, so the wire takes about
-600 ps. With about 70 ps of clock to output, 25 ps of setup, 30 ps of uncertainty and 5% OCV, the hop uses about
-760 ps of the 1,000 ps. M6 is faster. This is an estimate, to be measured in the top's routed timing.
+The longest hop, from port 0's station to its slice station at slice 7, is about 790 um in one cycle between the
+slices' centres. A ``BUFx4`` every 100 um or so of M4 (20 ohm and 0.19 fF per um) gives about 0.75 ps per um at
+SS, so the wire takes about 600 ps. With about 70 ps of clock to output, 25 ps of setup, 30 ps of uncertainty and
+5% OCV, the hop uses about 760 ps of the 1,000 ps. M6 is faster. As placed, the stations sit across the slice's
+whole width and the longest hop between registers is about 950 um (port 3 to slice 0). After setup repair at
+placement it reads -46.7 ps with placement parasitics, which take one average layer for every wire
+(``runs/acu_top_place_7.rst``). These are estimates, to be measured in the top's routed timing.
 
 Verification plan
 -----------------

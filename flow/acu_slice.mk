@@ -53,11 +53,17 @@ slice-cts: slice-place
 slice-final: slice-cts
 	$(SLICE_ORFS) finish
 
-# slice-views: LEF and one Liberty view a corner of the globally placed slice, for the top's early runs; each
-# corner in a session of its own, since a session with both gives the fast view the slow clock-to-output
+# slice-views: LEF and the slow, fast and typical Liberty views of the globally placed slice, for the top's
+# early runs; each corner in a session of its own, since a session with both gives the fast view the slow
+# clock-to-output
+SLICE_EARLY_VIEWS = $(SLICE_WORK)/views_early
+SLICE_EARLY_VIEW = $(SLICE_CHECK) SLICE_VIEW_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb SLICE_VIEW_SPEF= \
+  SLICE_VIEW_DIR=$(SLICE_EARLY_VIEWS) SLICE_SDC_FILE=flow/acu_slice/func.sdc
 slice-views:
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast
+	$(SLICE_ORFS) vars
+	$(SLICE_EARLY_VIEW) SLICE_VIEW_CORNER=slow $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_early_slow.log
+	$(SLICE_EARLY_VIEW) SLICE_VIEW_CORNER=fast $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_early_fast.log
+	$(SLICE_EARLY_VIEW) SLICE_VIEW_CORNER=typ $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_early_typ.log
 
 # slice-final-views: LEF and the slow, fast and typical Liberty views of the routed slice, each corner in a
 # session of its own, from the functional SDC without the clock's driving cell

@@ -9,7 +9,7 @@ TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 export FLOW_HOME ?= /opt/orfs/flow
 
 # slice views: those of the routed slice (slice-final-views), or for the landing checks the early abstract
-# of the globally placed slice (TOP_SLICE_VIEWS=$(SLICE_RESULTS))
+# of the globally placed slice (TOP_SLICE_VIEWS=$(SLICE_EARLY_VIEWS))
 TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/acu_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/acu_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/acu_slice_slow.lib

@@ -2,6 +2,11 @@
 include = "signoff/acu_top.limits.toml"
 design = "designs/acu_top.json"
 
+# The slice's views: those of the routed slice, or for the landing checks those of the placed slice
+# (-D slice_views=build/acu_slice/views_early).
+[vars]
+slice_views = "build/acu_slice/views"
+
 [files]
 synth = "build/acu_top/results/asap7/acu_top/base/1_2_yosys.v"
 odb = "build/acu_top/results/asap7/acu_top/base/6_final.odb"
@@ -41,12 +46,12 @@ output_ns = [0.0, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# the hardened slice, placed eight times; its Liberty views come with the routed slice, which also
-# gives the typical view that the command asks for
+# the hardened slice, placed eight times, with the views that slice-final-views writes from the routed slice
 [[macro]]
 name = "acu_slice"
-lef = "build/acu_slice/results/asap7/acu_slice/base/acu_slice.lef"
+lef = "$slice_views/acu_slice.lef"
 gds = "build/acu_slice/results/asap7/acu_slice/base/6_final.gds"
+lib = { slow = "$slice_views/acu_slice_slow.lib", typical = "$slice_views/acu_slice_typ.lib", fast = "$slice_views/acu_slice_fast.lib" }
 
 # The functional ports keep their budgets in shift mode, where the clock is ten times slower.
 [[timing.port]]

@@ -12,12 +12,14 @@ lets the data-path buses pass through. The kit is ASAP7 and the main clock runs 
 The picture is the placed slice: the five SRAMs in one row across the middle, the request-side logic above them,
 the check and verdict logic below, and the M5 and M6 supply straps.
 
-**Status: not signed off.** Both levels are placed at full size, and the slice has its clock tree and is in
-detailed routing. The slice meets 1.0 GHz after its clock tree and after global routing (placement and
-global-route parasitics). The top misses by 114 ps after placement and by 158 ps after its clock tree, on the
-loops through the slice arbiters of slices 0 and 7 and on the response links, because global placement draws a
-slice's stations, arbiter and link towards the middle of the row. Neither level has a routed GDS or a full
-sign-off run yet, and every miss of the sign-off command so far is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are placed at full size. The slice has its clock tree and is in
+detailed routing, and it meets 1.0 GHz after its clock tree and after global routing (placement and global-route
+parasitics). The top is placed within the specification's 5% of the period: each slice's stations, arbiter and
+link are held above the slice and the long request hops are repaired after placement, which gives -46.7 ps
+(`runs/acu_top_place_7.rst`). Its clock tree and routing on that placement have not been built. On the earlier
+placement the tree builder put the clock gates on the slices' macro tree, and hold then missed by up to 177 ps.
+Neither level has a full sign-off run yet, and every miss of the sign-off command so far is listed in
+`signoff/pending`.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -29,7 +31,7 @@ sign-off run yet, and every miss of the sign-off command so far is listed in `si
 |---|---|---|---|
 | Main clock at SS, slice | 1.0 GHz | setup WNS +1.0 ps, TNS 0 after the clock tree and after global routing (estimated parasitics) | `runs/acu_slice_cts.rst`, `runs/acu_slice_route.rst` |
 | Hold at FF, slice | met | +10.0 ps after the clock tree (3,052 hold cells with global routing) | same |
-| Main clock at SS, top | 1.0 GHz | setup WNS -114.0 ps, TNS -130.5 ps after placement; -158.3 ps after the clock tree and partial repair | `runs/acu_top_place_6.rst` |
+| Main clock at SS, top | 1.0 GHz | setup WNS -46.7 ps, TNS -4,601 ps after placement (seventh run); -158.3 ps after the clock tree and partial repair of the sixth | `runs/acu_top_place_7.rst`, `runs/acu_top_place_6.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,627 synthesized (window depth 14), 27,439 placed | slice flow synthesis and placement |
