@@ -23,7 +23,7 @@ SLICE_CHECK = cd $(SLICE_ROOT) && \
   SLICE_TARGETS=flow/acu_slice/targets.cfg
 SLICE_OPENROAD = openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit
 
-.PHONY: slice-synth slice-gpl slice-place slice-check slice-views slice-cts slice-final slice-final-views
+.PHONY: slice-synth slice-gpl slice-place slice-check slice-views slice-cts slice-final slice-final-views slice-route-image
 
 # slice-synth: synthesis of acu_slice; the cell count is in reports/.../synth_stat.txt
 slice-synth:
@@ -74,6 +74,11 @@ slice-final-views: slice-final
 	$(SLICE_VIEW) SLICE_VIEW_CORNER=slow $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_slow.log
 	$(SLICE_VIEW) SLICE_VIEW_CORNER=fast $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_fast.log
 	$(SLICE_VIEW) SLICE_VIEW_CORNER=typ $(SLICE_OPENROAD) flow/scripts/slice_views.tcl > $(SLICE_WORK)/views_typ.log
+
+# slice-route-image: PNG of the routed slice with its signal wires
+slice-route-image:
+	$(SLICE_CHECK) SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_IMAGE=$(SLICE_WORK)/acu_slice_route.png SLICE_IMAGE_ROUTING=1 SLICE_IMAGE_PIXELS=800 \
+	  QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) flow/scripts/layout_image.tcl
 
 # slice-check: the placed slice and its settings against the floorplan and scan targets
 slice-check:

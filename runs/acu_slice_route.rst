@@ -36,14 +36,50 @@ Detailed routing
 ----------------
 
 Detailed routing of the third try is slow. The first round left 17,232 violations, most of them on M2 and M3
-(end-of-line keep-out, spacing and shorts), and took 37 minutes; the second left 4,576 and took 50. The later
-rounds left 3,993, 726, 279, 177 and 86, and the run was still going when this record was written, so there is
-no routed database, GDS or extracted timing of the slice yet. The first round's count by layer::
+(end-of-line keep-out, spacing and shorts), and took 37 minutes at 6 threads. That run was cut off at the
+landing after its seventh round (86 left). The first round's count by layer::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     Metal Spacing      209    968      0   1531      0    145      0     44      0      0
     Short                0   1656    110   1076     24    190     11    131      0      7
     eolKeepOut           0   4089      0   1067      0    633      0     69      0      0
 
+It was run again from the same global route at 8 threads, which the flow now pins (``SLICE_THREADS``). It took
+3 h 27 min and ended clean::
+
+    Round                     0       1      2     3     4     5     6     7     8     9     10    11    12
+    Violations after it       17,232  4,576  3,993 726   279   177   86    38    14    12    3     3     0
+    Minutes                   25      39     30    25    12    11    7     23    11    5     3     1     14
+
 The slice's cells stand at 59% of the core after the tree and both rounds of hold repair (3,052 hold cells),
 against the 53% that the outline was sized for, and the channels between the SRAMs are the densest part.
+
+Routed slice
+------------
+
+Fill, the flow's final report and the GDS merge followed (``make slice-final``), then the LEF and the slow, fast
+and typical views, each in a session of its own (``make slice-final-views``). The flow's final report reads the
+routed slice with its own extraction at SS:
+
+====================================== ==================
+Figure                                 routed slice
+====================================== ==================
+setup WNS / TNS at SS                  -40.7 / -692.5 ps
+hold WNS                               -0.1 ps (1 endpoint)
+max slew violations                    11 (worst 331.2 ps against 320 ps, on a hold buffer)
+design area                            8,030.7 um2, 34,628 cells (10,797 repair buffers, 756 clock buffers)
+detailed-route violations              0
+====================================== ==================
+
+The setup misses are on the block read: a bank's read data through the SEC-DED correction
+to ``u_lookup_pipe.value_s7``. The worst path leaves the SRAM at 580 ps, and two slow AND-OR gates (94 ps each at
+128 ps of slew) and a final ``AO21x1`` driving 12.5 fF (106 ps) carry it to 1,257 ps against 1,216 ps. At global
+route this stage met by 1.0 ps. These figures rest on the SRAMs' typical-only model, so they are estimates. The
+sign-off command's run on this database has its own record. The last violations are for a scripted repair on the
+routed database.
+
+.. image:: acu_slice_route.png
+   :width: 600
+
+The picture is the routed slice (``make slice-route-image``) with its signal wires, the M5 and M6 straps and the
+five SRAMs.
