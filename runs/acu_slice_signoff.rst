@@ -1,0 +1,57 @@
+First sign-off run of the routed slice
+======================================
+
+``signoff run signoff/acu_slice.toml`` ran every group on the routed slice (``runs/acu_slice_route.rst``), both
+modes and all three corners, in 47 minutes at 10 jobs. It ended with SIGNOFF FAIL: 23 checks passed, and
+``rtl``, ``slack``, ``clocks``, ``electrical`` and ``record`` failed. A second run with ``--record`` wrote the
+figures to ``runs/signoff.csv``. Paths that touch the SRAMs rest on their typical-only timing views, so those
+slacks are estimates.
+
+What passed
+-----------
+
+========================== ===================================================================================
+Check                      Figure
+========================== ===================================================================================
+bench, gatesim             15 of 15 runs on the RTL, 24 of 24 on the synthesized and final netlists
+coverage                   98.77% of lines, 98.15% of branches
+mutants                    26 of 30 (86.7%), 14 of 20 in control logic (70%)
+equiv                      final netlist equal to the synthesized one (scan_en and test_mode at 0)
+drc, lvs, routing          258 rules with no marker; GDS and database agree; every net routed, no short
+ir                         0.55% on VDD and 0.54% on VSS, against the slice's 1.5%
+power                      47.9 mW on the workload run at TT
+hold                       +14.3 ps at SS, +0.4 ps at the worst corner
+port skew                  38.7 ps at SS over 1,550 port registers, against 50 ps
+========================== ===================================================================================
+
+What failed
+-----------
+
+**slack.** Setup at SS misses by 40.7 ps on 39 of 11,539 endpoints (TNS -692.5 ps)::
+
+    setup/func/SS: -0.040702 ns (at least 0), u_block_table.g_bank[3].u_sram.u_macro/rd_out[58] to
+    u_lookup_pipe.value_s7[32]$_DFF_P_/D; 39 of 11539 endpoints miss, by 0.6925 ns in all
+
+This is the block read through the SEC-DED correction. It met by 1.0 ps at global route, and routing added the
+wire of its last gates (an ``AO21x1`` driving 12.5 fF). Setup at TT and FF and in shift mode meets.
+
+**electrical.** Eleven pins at SS have a slew over the 320 ps limit, the worst 347.8 ps at ``output1949/A``
+(a port buffer) and 345.5 ps at ``place7236/A``. They are long wires that the flow's repair after routing left.
+
+**clocks.** At TT the slew at 38 of 5,569 clock pins is over the 60 ps limit, the worst 108.6 ps at
+``u_window.g_entry[6].value_word[49]``. The tree was built and repaired against the Liberty's 320 ps transition
+limit, and nothing in the flow asks it for 60 ps.
+
+**rtl.** The proof between the RTL and the final netlist was incomplete, and over random cycles 96 of 5,534
+registers reached other next states than the RTL's, among them ``u_window.older_count[1][0]`` to ``[3]`` and
+``u_req_stage.older_s4[11]``. Equivalence between the final and the synthesized netlist passes, so the
+difference comes from synthesis. It has not been diagnosed yet.
+
+**record.** The first run had no row in ``runs/signoff.csv``, which the second run wrote.
+
+Next
+----
+
+Setup, data slew and clock slew call for a scripted repair on the routed database (resizing and buffering with
+the extracted parasitics, then incremental routing), and the tree needs a slew target. The ``rtl`` failure needs
+the synthesized netlist's registers compared with the RTL's before anything else changes.

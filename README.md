@@ -12,14 +12,14 @@ lets the data-path buses pass through. The kit is ASAP7 and the main clock runs 
 The picture is the placed slice: the five SRAMs in one row across the middle, the request-side logic above them,
 the check and verdict logic below, and the M5 and M6 supply straps.
 
-**Status: not signed off.** Both levels are placed at full size. The slice has its clock tree and is in
-detailed routing, and it meets 1.0 GHz after its clock tree and after global routing (placement and global-route
-parasitics). The top is placed within the specification's 5% of the period: each slice's stations, arbiter and
-link are held above the slice and the long request hops are repaired after placement, which gives -46.7 ps
-(`runs/acu_top_place_7.rst`). Its clock tree and routing on that placement have not been built. On the earlier
-placement the tree builder put the clock gates on the slices' macro tree, and hold then missed by up to 177 ps.
-Neither level has a full sign-off run yet, and every miss of the sign-off command so far is listed in
-`signoff/pending`.
+**Status: not signed off.** The slice is routed to GDS and has had its first full sign-off run: 23 checks pass,
+among them the bench on both netlists, coverage, mutants, equivalence, DRC, LVS, routing and IR drop, and four
+fail (setup by 40.7 ps on the block read, data and clock slew, and a register comparison with the RTL, see
+`runs/acu_slice_signoff.rst`). The top is placed within the specification's 5% of the period: each slice's
+stations, arbiter and link are held above the slice and the long request hops are repaired after placement,
+which gives -46.7 ps (`runs/acu_top_place_7.rst`). Its clock tree and routing on that placement have not been
+built. On the earlier placement the tree builder put the clock gates on the slices' macro tree, and hold then
+missed by up to 177 ps. Every miss stands in `signoff/pending`.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -29,19 +29,19 @@ Neither level has a full sign-off run yet, and every miss of the sign-off comman
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock at SS, slice | 1.0 GHz | setup WNS +1.0 ps, TNS 0 after the clock tree and after global routing (estimated parasitics) | `runs/acu_slice_cts.rst`, `runs/acu_slice_route.rst` |
-| Hold at FF, slice | met | +10.0 ps after the clock tree (3,052 hold cells with global routing) | same |
+| Main clock at SS, slice | 1.0 GHz | routed: setup WNS -40.7 ps, TNS -692.5 ps on the block read (39 endpoints); +1.0 ps after global routing | `runs/acu_slice_signoff.rst`, `runs/acu_slice_route.rst` |
+| Hold at FF, slice | met | routed: +0.4 ps at the worst corner, +14.3 ps at SS | `runs/acu_slice_signoff.rst` |
 | Main clock at SS, top | 1.0 GHz | setup WNS -46.7 ps, TNS -4,601 ps after placement (seventh run); -158.3 ps after the clock tree and partial repair of the sixth | `runs/acu_top_place_7.rst`, `runs/acu_top_place_6.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,627 synthesized (window depth 14), 27,439 placed | slice flow synthesis and placement |
 | Top cells | about 22,000 planned, corrected to 29,000 | 28,955 synthesized in the fourth run (26,783 without buffers and ties), slices as black boxes | top flow synthesis |
-| Slice utilization | 53% | 52.5% placed, 59% after the clock tree and hold repair | slice placement, global routing |
+| Slice utilization | 53% | 52.5% placed, 59% routed (after the clock tree and hold repair) | slice placement, `runs/acu_slice_route.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
-| Scan chains | 4 a slice, 8 at the top, no mixed clocks | 4 of 1,391 to 1,392 flops; 7 of 1,869 to 1,870 on `clk` and 1 of 233 on `mgmt_clk` | scan step logs, `make scan-slice` |
+| Scan chains | 4 a slice, 8 at the top, no mixed clocks | 4 of 1,391 to 1,392 flops, shifted through on the routed slice's netlist; 7 of 1,869 to 1,870 on `clk` and 1 of 233 on `mgmt_clk` | scan step logs, `make scan-slice` on the routed slice |
 | SLVT share | at most 32% | 10.2% of slice cells after the clock tree, 6.4% of the top's synthesized cells | `make checks-vt` on those databases |
-| Static IR drop | 1.5% per level | not run yet | |
+| Static IR drop | 1.5% per level | slice 0.55% on VDD, 0.54% on VSS; top not run yet | `runs/acu_slice_signoff.rst` |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.1% branches | sign-off coverage check on the bench of the landing |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 26 of 30 and 14 of 20 | sign-off mutant check on the bench of the landing |
 
