@@ -412,9 +412,10 @@ static IR drop     1.5% per rail in the slice and 1.5% in the top
 
 A count by hand gives the slice about 13,000 cells against the 23,000 planned, so ``WINDOW_DEPTH`` was set after
 the first synthesis. The flow's synthesis at SS gave 18,958 cells at depth 8, 21,364 at 12, 22,635 at 14 and
-24,588 at 16, and depth 14 comes nearest, so the slice's planned size stands. The top synthesizes to 28,955 cells
-of its own with the slices as black boxes (26,783 without buffers and ties), above the plan's 22,000 because each
-slice station holds three entries (see below), and the planned size is corrected to about 29,000. The slice budgets
+24,588 at 16, and depth 14 comes nearest, so the slice's planned size stands. The top synthesizes to 29,333 cells
+of its own with the slices as black boxes (27,150 without buffers and ties, with each slice link kept as a module
+of its own), above the plan's 22,000 because each slice station holds three entries (see below), and the planned
+size is corrected to about 29,000. The slice budgets
 at its own ports follow from the top's and are set in the slice's constraints. They
 are rebudgeted from flat timing across both levels (to be measured, flat timing run).
 

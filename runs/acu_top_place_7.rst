@@ -68,6 +68,7 @@ setup WNS / TNS at SS                  -114.0 / -130.5 ps -46.7 / -4,601.2 ps
 worst request hop                      +325.2 ps (491 um) -46.7 ps (949 um)
 worst slice request pin                -114.0 ps          -36.0 ps
 hold WNS at FF, before repair          -3.2 ps            -3.8 ps
+global-route overflow, wire            0, 1,250,619 um    0, 1,937,049 um
 port buffers, farthest from its pin    5.8 um             4.4 um (19,790)
 ====================================== ================== ==================
 
@@ -75,10 +76,21 @@ The loops through the arbiters now meet on every slice but slice 4 (-36.0 ps fro
 the misses left are the far hops: port 3 to slices 0 and 1, port 2 to slice 0, port 0 to slices 6 and 7, all
 -16 to -47 ps at 698 to 965 um, with placement parasitics that take the average layer for these wires.
 
-Not judged yet: the global route of this placement. A trial global route of the same regions without the repair
-(five rounds of congestion repair) left 3,505 overflowed edges, nearly all over slice 5's west end under host port
-2, and 45% more wire than the sixth run, since every request bus now runs the row's whole length. The
-clock tree of this placement has not been built.
+The placement report's global route of this database ended with no overflow, but only after 1 h 17 min of
+congestion rounds (the sixth run's took 3 min), and with 1,937,049 um of wire against 1,250,619 um, since
+every request bus now runs the row's whole length::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1487863        593658           39.90%             0 /  0 /  0
+    M3             1816740        783294           43.12%             0 /  0 /  0
+    M4             1487323        742089           49.89%             0 /  0 /  0
+    M5             1357202        516293           38.04%             0 /  0 /  0
+    M6             1015176        398234           39.23%             0 /  0 /  0
+    M7              892184         28735            3.22%             0 /  0 /  0
+
+An earlier trial route of the same regions without the repair had stopped after five rounds with 3,505
+overflowed edges, nearly all in one 68 um column over slice 5's west end under host port 2. The clock tree of
+this placement has not been built.
 
 Clock tree trial (not kept)
 ---------------------------

@@ -30,7 +30,7 @@ top, same, clock tree           cts            -158.3    -59,163    -177      n/
 top, arbiters moved             cts, no repair -462.3    -68,958    n/a       n/a      n/a             n/a        ``acu_top_place_6.rst``
 top, station groups moved       cts, no repair -637.4    -1,124,365 -219.4    n/a      n/a             n/a        ``acu_top_place_6.rst``
 top, regions, no repair         placed         -272.9    -38,663    -4.1      3,505 GR n/a             not kept   ``acu_top_place_7.rst``
-top, regions, setup repair      placed         -46.7     -4,601     -3.8      not run  n/a             see record ``acu_top_place_7.rst``
+top, regions, setup repair      placed         -46.7     -4,601     -3.8      0 (GR)   n/a             see record ``acu_top_place_7.rst``
 top, slices' own clock branch   cts, no repair -534.0    -139,361   -387.7    n/a      n/a             not kept   ``acu_top_place_7.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 

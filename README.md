@@ -35,7 +35,7 @@ missed by up to 177 ps. Every miss stands in `signoff/pending`.
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,627 synthesized (window depth 14), 27,439 placed | slice flow synthesis and placement |
-| Top cells | about 22,000 planned, corrected to 29,000 | 28,955 synthesized in the fourth run (26,783 without buffers and ties), slices as black boxes | top flow synthesis |
+| Top cells | about 22,000 planned, corrected to 29,000 | 29,333 synthesized in the seventh run (27,150 without buffers and ties), slices as black boxes | top flow synthesis |
 | Slice utilization | 53% | 52.5% placed, 59% routed (after the clock tree and hold repair) | slice placement, `runs/acu_slice_route.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
