@@ -89,8 +89,12 @@ every request bus now runs the row's whole length::
     M7              892184         28735            3.22%             0 /  0 /  0
 
 An earlier trial route of the same regions without the repair had stopped after five rounds with 3,505
-overflowed edges, nearly all in one 68 um column over slice 5's west end under host port 2. The clock tree of
-this placement has not been built.
+overflowed edges, nearly all in one 68 um column over slice 5's west end under host port 2.
+
+The flow's clock tree on this placement, in a scratch run that stopped before repair, again put the slices
+and the clock gates (146 of the 154 macro sinks) on one tree. Before repair it read -361.8 ps of setup (TNS
+-127,001 ps), worst on clock-gate enables of the port stations, whose gates now get the clock early, and on slice
+4's request pins, and -233.3 ps of hold on 4,868 endpoints, 3,729 of them scan inputs.
 
 Clock tree trial (not kept)
 ---------------------------

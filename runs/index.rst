@@ -32,6 +32,7 @@ top, station groups moved       cts, no repair -637.4    -1,124,365 -219.4    n/
 top, regions, no repair         placed         -272.9    -38,663    -4.1      3,505 GR n/a             not kept   ``acu_top_place_7.rst``
 top, regions, setup repair      placed         -46.7     -4,601     -3.8      0 (GR)   n/a             see record ``acu_top_place_7.rst``
 top, slices' own clock branch   cts, no repair -534.0    -139,361   -387.7    n/a      n/a             not kept   ``acu_top_place_7.rst``
+top, regions, flow's tree       cts, no repair -361.8    -127,001   -233.3    n/a      n/a             n/a        ``acu_top_place_7.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

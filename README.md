@@ -17,9 +17,9 @@ among them the bench on both netlists, coverage, mutants, equivalence, DRC, LVS,
 fail (setup by 40.7 ps on the block read, data and clock slew, and a register comparison with the RTL, see
 `runs/acu_slice_signoff.rst`). The top is placed within the specification's 5% of the period: each slice's
 stations, arbiter and link are held above the slice and the long request hops are repaired after placement,
-which gives -46.7 ps (`runs/acu_top_place_7.rst`). Its clock tree and routing on that placement have not been
-built. On the earlier placement the tree builder put the clock gates on the slices' macro tree, and hold then
-missed by up to 177 ps. Every miss stands in `signoff/pending`.
+which gives -46.7 ps (`runs/acu_top_place_7.rst`). The flow's clock tree on that placement puts the clock
+gates on the slices' macro tree, which clocks them about 200 ps early, and reads -361.8 ps of setup and -233.3 ps
+of hold before repair, so the top has no routing yet. Every miss stands in `signoff/pending`.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 
