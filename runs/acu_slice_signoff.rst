@@ -3,8 +3,10 @@ First sign-off run of the routed slice
 
 ``signoff run signoff/acu_slice.toml`` ran every group on the routed slice (``runs/acu_slice_route.rst``), both
 modes and all three corners, in 47 minutes at 10 jobs. It ended with SIGNOFF FAIL: 23 checks passed, and
-``rtl``, ``slack``, ``clocks``, ``electrical`` and ``record`` failed. A second run with ``--record`` wrote the
-figures to ``runs/signoff.csv``. Paths that touch the SRAMs rest on their typical-only timing views, so those
+``rtl``, ``slack``, ``clocks``, ``electrical`` and ``record`` failed. A second run with ``--record`` (39 minutes
+at 14 jobs) gave the same figures and wrote them to ``runs/signoff.csv``. It read the pending list before its
+rows were added, so it still ends with SIGNOFF FAIL on the four checks. A run of ``slack`` and ``electrical``
+alone with the rows in place reads OPEN on both. Paths that touch the SRAMs rest on their typical-only timing views, so those
 slacks are estimates.
 
 What passed
