@@ -54,12 +54,13 @@ signoff-slice:
 
 signoff-top: signoff-slice
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(SIGNOFF) run signoff/acu_top.toml -j $(THREADS) --out build/signoff/acu_top
 
 signoff-own:
 	$(MAKE) -k xcheck checks \
 	  scan-slice SCAN_SLICE_DESIGN=$(SLICE_FINAL_RESULTS)/6_final.odb \
-	  scan-top SCAN_TOP_DESIGN=$(TOP_RESULTS)/6_final.odb
+	  scan-top SCAN_TOP_DESIGN=$(TOP_ECO_RESULTS)/6_final.odb
 
 signoff:
 	$(MAKE) -k signoff-top signoff-own

@@ -61,13 +61,16 @@ top-final: top-cts
 	$(TOP_ORFS) grt
 	$(call TOP_ORFS_AT,$(TOP_ROUTE_THREADS)) finish
 
-# top-eco: threshold-voltage swaps on the routed top as the flow variant eco, then the final report and GDS there
+# top-eco: threshold-voltage swaps on the routed top as the flow variant eco, then the final report and GDS there.
+# The top leaves out the port-skew step, which would move its tree's balance of slices against registers, and
+# slows cells on paths under 8 ps of hold, since sign-off times the scan inputs a few ps below the ECO session.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/acu_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 .PHONY: top-eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=$(TOP_ROOT)/flow/acu_top/func.sdc
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=$(TOP_ROOT)/flow/acu_top/func.sdc \
+	  ECO_PORT_SKEW=0 ECO_HOLD_TARGET_PS=8
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report do-gds

@@ -9,7 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # final databases, netlists and parasitics of both levels, as the flow writes them
 CHECKS_SLICE_RESULTS ?= $(CHECKS_ROOT)/build/acu_slice/results/asap7/acu_slice/eco
-CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acu_top/results/asap7/acu_top/base
+CHECKS_TOP_BASE_RESULTS ?= $(CHECKS_ROOT)/build/acu_top/results/asap7/acu_top/base
+CHECKS_TOP_RESULTS ?= $(CHECKS_ROOT)/build/acu_top/results/asap7/acu_top/eco
 CHECKS_SLICE_ODB ?= $(CHECKS_SLICE_RESULTS)/6_final.odb
 CHECKS_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_SLICE_NETLIST ?= $(CHECKS_SLICE_RESULTS)/6_final.v
@@ -63,7 +64,7 @@ checks-flat-%:
 # checks-trial: flat timing on the synthesized netlists with ideal clocks and no parasitics, marked as a trial,
 # while the final files do not exist yet
 CHECKS_TRIAL_SLICE_NETLIST ?= $(CHECKS_SLICE_RESULTS)/1_2_yosys.v
-CHECKS_TRIAL_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/1_2_yosys.v
+CHECKS_TRIAL_TOP_NETLIST ?= $(CHECKS_TOP_BASE_RESULTS)/1_2_yosys.v
 
 checks-trial:
 	$(MAKE) -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_JOBS) checks-trial-func-slow checks-trial-func-fast
@@ -80,7 +81,7 @@ checks-trial-%:
 # checks-bad: each check on a bad input from tests/cases must fail, with the message given here. The cases
 # change the placed databases and synthesized netlists in memory, so they run before the final files exist.
 CHECKS_CASE_SLICE_ODB ?= $(CHECKS_SLICE_RESULTS)/3_place.odb
-CHECKS_CASE_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/3_place.odb
+CHECKS_CASE_TOP_ODB ?= $(CHECKS_TOP_BASE_RESULTS)/3_place.odb
 CHECKS_CASE_VT = VT_SLICE_ODB=$(CHECKS_CASE_SLICE_ODB) VT_TOP_ODB=$(CHECKS_CASE_TOP_ODB) \
   $(CHECKS_OPENROAD) flow/scripts/check_vt.tcl
 CHECKS_CASE_OUTLINE = OUTLINE_SLICE_ODB=$(CHECKS_CASE_SLICE_ODB) OUTLINE_TOP_ODB=$(CHECKS_CASE_TOP_ODB) \

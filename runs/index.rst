@@ -53,6 +53,9 @@ top, 166-row strip              placed         -6.3      -31.7      -2.0      0 
 top, 166-row strip              global route   n/a       n/a        +10.0     0        n/a             see record ``acu_top_route.rst``
 top, 166-row strip, 12 threads  routed, GDS    n/a       n/a        n/a       0        0 (round 46)    see record ``acu_top_route.rst``
 top, 166-row strip, flat        flat timing    -178.0    -53,045    -27.8     0        0               see record ``acu_top_signoff.rst``
+top, converged route, full      sign-off run   -135.3    -95,500    -6.8 sc.  0        0 (deck)        see record ``acu_top_signoff.rst``
+top, ECO by Vt swaps (eco)      ECO, sign-off  -78.7     -46,763    +6.3      0        0 (router)      see record ``acu_top_eco.rst``
+top, ECO layout, flat           flat timing    -59.7     -6,932     -18.2     0        0 (router)      see record ``acu_top_eco.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

@@ -5,15 +5,17 @@ design = "designs/acu_top.json"
 # had done 93% of them after three hours on a routed top, so every tool gets five times its time-out.
 patience = 5
 
-# The slice's views: those of the routed slice, or for the landing checks those of the placed slice
-# (-D slice_views=build/acu_slice/views_early).
+# The slice's views are those of the routed slice, or for the landing checks those of the placed slice
+# (-D slice_views=build/acu_slice/views_early). The top's layout is the scripted ECO on the routed top, or
+# the routed top itself with -D top_variant=base.
 [vars]
 slice_views = "build/acu_slice/views"
+top_variant = "eco"
 
 [files]
 synth = "build/acu_top/results/asap7/acu_top/base/1_2_yosys.v"
-odb = "build/acu_top/results/asap7/acu_top/base/6_final.odb"
-gds = "build/acu_top/results/asap7/acu_top/base/6_final.gds"
+odb = "build/acu_top/results/asap7/acu_top/$top_variant/6_final.odb"
+gds = "build/acu_top/results/asap7/acu_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

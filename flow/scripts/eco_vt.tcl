@@ -147,7 +147,10 @@ report_worst_slack -max -digits 1
 # clock buffer above it that is not yet SLVT is swapped one flavor faster,
 # round by round (the second layout's late read-return registers hang on leaf
 # buffers at the end of a 33 ps wire).
+# The top leaves this step out (ECO_PORT_SKEW=0): its tree balances the slices'
+# clock pins against its own registers, and speeding its buffers moves that.
 set port_skew_guard_ps 30
+set port_skew_rounds [expr {[info exists ::env(ECO_PORT_SKEW)] && !$::env(ECO_PORT_SKEW) ? 0 : 4}]
 proc port_register_clock_pins {} {
   set registers {}
   foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
@@ -177,10 +180,6 @@ proc port_arrivals {clock_pins} {
   set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   return [list $mean $arrivals]
 }
-set port_clock_pins [port_register_clock_pins]
-lassign [port_arrivals $port_clock_pins] mean arrivals
-puts [format "port registers: %d, mean clock arrival %.1f ps, spread %.1f to +%.1f ps" [llength $port_clock_pins] $mean \
-  [expr {[::tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]]
 proc clock_buffer_above {pin} {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [$driver instance]]
@@ -188,30 +187,40 @@ proc clock_buffer_above {pin} {
   }
   return ""
 }
-for {set round 1} {$round <= 4} {incr round} {
-  set buffers {}
-  foreach pin $port_clock_pins arrival $arrivals {
-    if {$arrival - $mean <= $port_skew_guard_ps} continue
-    set inst [clock_buffer_above $pin]
-    while {$inst ne "" && [faster_master [[$inst getMaster] getName]] eq ""} {
-      set inst [clock_buffer_above [get_pins -of_objects [sta_instance $inst] -filter "direction == input"]]
-    }
-    if {$inst ne "" && [lsearch -exact $buffers $inst] < 0} { lappend buffers $inst }
-  }
-  if {[llength $buffers] == 0} break
-  foreach inst $buffers {
-    set from [[$inst getMaster] getName]
-    swap_faster $inst
-    puts "port skew round $round: [$inst getName] from $from to [[$inst getMaster] getName]"
-  }
-  lassign [port_arrivals $port_clock_pins] mean arrivals
-  puts [format "port skew round %d: mean clock arrival %.1f ps, spread %.1f to +%.1f ps" $round $mean \
-    [expr {[::tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]]
-}
 
-lassign [port_arrivals $port_clock_pins] mean arrivals
-puts [format "port registers after: mean clock arrival %.1f ps, spread %.1f to +%.1f ps" $mean \
-  [expr {[::tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]]
+if {$port_skew_rounds > 0} {
+  set port_clock_pins [port_register_clock_pins]
+  lassign [port_arrivals $port_clock_pins] mean arrivals
+  puts [format "port registers: %d, mean clock arrival %.1f ps, spread %.1f to +%.1f ps" [llength $port_clock_pins] $mean \
+    [expr {[::tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]]
+
+  for {set round 1} {$round <= $port_skew_rounds} {incr round} {
+    set buffers {}
+    foreach pin $port_clock_pins arrival $arrivals {
+      if {$arrival - $mean <= $port_skew_guard_ps} continue
+      set inst [clock_buffer_above $pin]
+      while {$inst ne "" && [faster_master [[$inst getMaster] getName]] eq ""} {
+        set inst [clock_buffer_above [get_pins -of_objects [sta_instance $inst] -filter "direction == input"]]
+      }
+      if {$inst ne "" && [lsearch -exact $buffers $inst] < 0} { lappend buffers $inst }
+    }
+    if {[llength $buffers] == 0} break
+    foreach inst $buffers {
+      set from [[$inst getMaster] getName]
+      swap_faster $inst
+      puts "port skew round $round: [$inst getName] from $from to [[$inst getMaster] getName]"
+    }
+    lassign [port_arrivals $port_clock_pins] mean arrivals
+    puts [format "port skew round %d: mean clock arrival %.1f ps, spread %.1f to +%.1f ps" $round $mean \
+      [expr {[::tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  }
+
+  lassign [port_arrivals $port_clock_pins] mean arrivals
+  puts [format "port registers after: mean clock arrival %.1f ps, spread %.1f to +%.1f ps" $mean \
+    [expr {[::tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[::tcl::mathfunc::max {*}$arrivals] - $mean}]]
+} else {
+  puts "port skew: left out"
+}
 
 report_worst_slack -max -digits 1
 
@@ -262,7 +271,69 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$count == 0} break
 }
 
-puts "cells swapped: [dict size $original] ($swaps swaps), skipped for hold: $skipped_hold"
+# hold: one flavor slower on the data cells of paths still under the hold
+# target (ECO_HOLD_TARGET_PS, the top only), where setup has room. The top's
+# target is above zero because the sign-off command times its scan inputs in
+# shift mode, a few ps below this session.
+set hold_target_rounds [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? 4 : 0}]
+set hold_target_ps [expr {$hold_target_rounds > 0 ? $::env(ECO_HOLD_TARGET_PS) : 0}]
+set setup_room_ps 60
+proc slower_master {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} { return "" }
+  set next [expr {$flavor eq "SL" ? "L" : "R"}]
+  if {[[ord::get_db] findMaster $stem$next] eq "NULL"} { return "" }
+  return $stem$next
+}
+# data cells and flops, but no clock-tree cell or clock gate: a launching flop
+# can be the only cell on a scan path from a flop's output to the next scan input
+proc hold_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore] || [$inst isDoNotTouch]} { return 0 }
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match clk_* $name] || [string match clkload* $name] || [string match *u_cell* $name]} { return 0 }
+  if {[string match ICG* [$master getName]] || [string match TAP* [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+proc inst_setup_slack {inst} {
+  set least 1e9
+  foreach pin [get_pins -of_objects [sta_instance $inst]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $least} { set least $slack }
+  }
+  return $least
+}
+set slowed 0
+for {set round 1} {$round <= $hold_target_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_target_ps -sort_by_slack]
+  if {[llength $paths] == 0} break
+  set candidates [dict create]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  set count 0
+  dict for {name inst} $candidates {
+    if {![hold_swappable $inst]} continue
+    set to [slower_master [[$inst getMaster] getName]]
+    if {$to eq "" || [inst_setup_slack $inst] < $setup_room_ps} continue
+    replace_cell [sta_instance $inst] [lindex [get_lib_cells */$to] 0]
+    incr count
+  }
+  incr slowed $count
+  puts [format "hold target round %d: %d paths under %d ps, %d cells slowed, worst hold %.1f ps" \
+    $round [llength $paths] $hold_target_ps $count [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  if {$count == 0} break
+}
+
+puts "cells swapped: [dict size $original] ($swaps swaps), skipped for hold: $skipped_hold, slowed for hold: $slowed"
 report_state "after the ECO"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
 puts [format "SLVT share after: %.1f%%" [expr {100 * [slvt_share]}]]
