@@ -32,7 +32,7 @@ marks one that does not exist yet.
      - serious
      - A port station beside each host port and a station for each port and slice beside the slice, with a
        registered ready, so every long wire is a one-way hop. The slice stations hold three entries (R2-5).
-     - bench ``workload`` (4.000 requests a cycle) and ``random`` (3.98 under uniform random traffic); placed top timing of the hops with the stations beside their slices (``runs/acu_top_place_7.rst``: worst hop -46.7 ps at 949 um with placement parasitics; after the clock tree -147.1 ps, ``runs/acu_top_cts.rst``, so the hops miss and are open; routed timing planned)
+     - bench ``workload`` (4.000 requests a cycle) and ``random`` (3.98 under uniform random traffic); placed top timing of the hops with the stations beside their slices (``runs/acu_top_place_7.rst``: worst hop -46.7 ps at 949 um with placement parasitics; after the clock tree -147.1 ps, ``runs/acu_top_cts.rst``; on the routed top after its ECO -20.6 ps at SS, ``runs/acu_top_eco.rst``, so the two longest hops still miss and are open)
    * - DR-2
      - An update at cycle T and a request to the same block at T+1. The request substitutes before the new value
        exists and passes on the old entry. A request that reads just before the write-back and substitutes after
@@ -90,7 +90,7 @@ marks one that does not exist yet.
      - serious
      - A band of rows with taps below the slices holds the south port buffers. About 19,800 port buffers at the
        top and 2,600 in each slice are counted as placed.
-     - top placement run (``make top-place``); routed check planned
+     - top placement run (``make top-place``); the routed top has no router violation, and the sign-off command's DRC and routing checks pass on it (``runs/acu_top_signoff.rst``)
    * - DR-10
      - Updates took request slots, so a slice under a full request stream fell to 0.75 to 0.875 requests a cycle
        during an extent command.
@@ -127,7 +127,7 @@ marks one that does not exist yet.
      - Every port budget counts from the mean clock arrival at the level's own port registers, and the hand-off
        states that reference. The insertion delay to boundary registers is budgeted at 300 ps at SS and 170 ps
        at FF (planned), and room is reserved for two hold cells on every feedthrough input.
-     - slice and top port budgets against the mean arrival (constraints); sign-off timing at SS and FF and the flat timing run planned
+     - slice and top port budgets against the mean arrival (constraints); sign-off timing at SS and FF and flat timing on the top's ECO layout (``runs/acu_top_eco.rst``), which miss on the feedthrough inputs into the slices, so this case is open until the slice's budgets are set again
    * - R2-3
      - After a management reset alone, the acknowledges or the result of the old command can complete a new one.
      - serious
@@ -140,7 +140,7 @@ marks one that does not exist yet.
      - moderate
      - Each slice's total power (SRAMs and logic under the workload, from the slice's own power run) is entered
        as the ``acu_slice`` macro power in the top's IR analysis, and the top's run fails if it is missing.
-     - top IR run (planned, with the first full pass)
+     - sign-off IR check of the routed top, which counts each slice at its own run's 48.2 mW (``runs/acu_top_signoff.rst``)
    * - R2-5
      - With the plan's two-entry slice stations, a registered ready and a registered bus hop, a freed entry is
        refilled three cycles later, so one port sending to one slice every cycle gets two requests through in three

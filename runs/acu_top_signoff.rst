@@ -206,3 +206,59 @@ come back to the slice's port budgets and the request hop's wire, which are the 
 ``make checks-ir`` on this run's report stopped, as it must on an item it does not know: the report carries the
 item ``pending/run`` for the retired pending row of the IR check. The share of both levels (the slice's 1.00%,
 the top's 2.98%) therefore has no verdict of the project's own check yet.
+
+Full run on the converged route
+-------------------------------
+
+``signoff run signoff/acu_top.toml -j 8 --record`` then ran every group on the converged route (``base``, before
+the top's ECO) to its end in 3 h 15 min, with ``patience = 5``. The timing audit visited all 19,805 ports of each
+mode this time, at about 250 ports a minute once the DRC deck had finished beside it. The run wrote the top's
+row of ``runs/signoff.csv``. Its verdict::
+
+    SIGNOFF FAIL acu_top (not signed off): 18 passed; failed: gatesim, equiv, routing, drc, clocks, sdc,
+    constrained, exceptions, record; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Eight of the nine failed checks failed only on a pending row under which nothing failed any more (the rows of
+the three-round route and of the audit's time-out), and those rows are removed. Only ``clocks`` failed on
+the layout.
+
+========================== ==========================================================================
+Check                      Result of the full run on the converged route
+========================== ==========================================================================
+lock, size, design, levels pass
+placement, grid, corners   pass
+bench, coverage, goals     pass (16 runs, 4 requests a cycle, 10 cycles of latency)
+mutants                    pass (27 of 30, 18 of 20 in control logic; survivors 21, 25 and 28, and 92
+                           and 104 in control)
+lvs, macros, parasitics    pass
+rtl, structure, crossings  pass
+equiv, gatesim             pass (no name clash in this netlist)
+power                      pass, 427.0 mW at 1.0 GHz (estimate: SRAM power as the limits state)
+drc                        pass on the 371 windows that the deck ran on, of 1,853; 383,458 markers in 19
+                           rules that stock blocks break too are not judged
+routing                    pass
+sdc, constrained           pass
+exceptions                 pass (22 exceptions on 2,440 endpoints, each with its reason)
+clocks                     fail, 11 of 17 items: port skew in functional mode on 16 of 400 ``clk`` port
+                           registers (99.6 ps at SS, 74.8 ps at TT, 60.9 ps at FF on 12, against 50 ps;
+                           worst ``g_port[3].u_host_port.out_valid``, clocked early); clock slew at TT on
+                           4 of 13,338 pins (61.25 ps against 60 ps), both modes
+slack                      open: setup -135.3 ps at SS, hold -6.8 ps on ``scan_in[6]``, as in the partial run
+electrical                 open: 202 slew pins at SS, as in the partial run
+ir                         open: 2.98% on VDD, 3.00% on VSS against 1.5%
+========================== ==========================================================================
+
+The clock misses are new: the partial runs had not run the audit, which ``clocks`` needs. The ECO swaps no
+clock cell, so they hold for the ECO layout too. Their cause in the tree has not been traced yet.
+
+With a report that has no retired item in its ``ir`` check, ``make checks-ir`` now gives its verdict. It adds the
+top's drop at each slice's pins to the slice's own drop (1.00% on VDD, 0.95% on VSS) and fails on 15 of the 16
+slice rails, up to 4.07% of the supply on slice 2's VDD against the requirement's 3%::
+
+    slice  rail   top at pins  slice own    total
+    2      VDD         3.073%     0.999%   4.072%  FAIL
+    5      VSS         1.481%     0.952%   2.433%  ok
+    check_ir_share: 15 slice rails over 3% of the supply
+
+The top's ECO followed this run (``acu_top_eco.rst``), and its slack, slew, hold and flat-timing figures replace
+the ones above.

@@ -16,19 +16,19 @@ the check and verdict logic below, and the M5 and M6 supply straps.
 swaps cells between the kit's threshold-voltage flavors, so no wire moves (`runs/acu_slice_eco.rst`). On it the
 sign-off command's setup, data slew and port skew checks pass (+1.1 ps at SS, +0.8 ps of hold at FF), which the
 routed layout had missed by 45.3 ps, 18 pins and 6.2 ps. Its full sign-off run on that layout ends with
-**SIGNOFF PASS acu_slice** (27 checks pass, the rest not applicable; `runs/acu_slice_signoff.rst`). The top's strip is now 166 rows tall
+**SIGNOFF PASS acu_slice** (27 checks pass, the rest not applicable; `runs/acu_slice_signoff.rst`). The top's strip is 166 rows tall
 (die 1,088.7 x 161.2 um), and on it the top's detailed route converged to no violation in 46 rounds
-(`runs/acu_top_route.rst`); the 134-row strip's route had stopped at 5,809 violations. That layout has a GDS
-with the slice's GDS merged in, its scan chains shift through (SCAN PASS, 40 chains), and the sign-off command's
-placement, grid, macro, parasitics, LVS, power, RTL, structure and crossing checks pass on it. Its setup misses
-by 135.3 ps at SS (request hops and feedthrough inputs), 202 pins exceed the slew limit, and its static IR drop is
-2.98% against the top's 1.5%; DRC, routing, gate-level simulation, equivalence and the timing audit have not
-been run on it, so it has no full sign-off run yet. Flat timing across both levels now runs on it and fails: -178.0 ps of setup at SS on a
-request into slice 4, hold -66.6 ps at SS and -27.8 ps at FF, and the feedthrough inputs miss by up to 35.6 ps
-at SS (`runs/acu_top_signoff.rst`), so the slice's port budgets have to be set again from flat timing. The only
-full sign-off run of the top judged the earlier three-round route (26,899 router violations), so that every class
-of miss is known. Every miss
-stands in `signoff/pending`.
+(`runs/acu_top_route.rst`). A scripted ECO on that route swaps cells between flavors only, as the slice's does,
+and is the top's final layout (`runs/acu_top_eco.rst`). The top is not signed off. The sign-off command's full
+run on the routed top (`runs/acu_top_signoff.rst`) passes DRC, routing, LVS, equivalence, gate-level simulation,
+the bench, coverage, mutants, power, the timing audit (constraints, exceptions, unconstrained paths) and the
+placement, grid, macro, RTL, structure and crossing checks. It misses on setup at SS, data slew, static IR drop
+and the clock tree (port skew of 99.6 ps at SS on 16 of 400 port registers, and 4 clock pins 1.25 ps over the
+slew limit at TT). After the ECO, setup misses by 78.7 ps at SS on the
+feedthrough inputs into the slices (the request hops by at most 20.6 ps), hold is met, 84 pins exceed the slew
+limit, and the IR drop is 2.98% against the top's 1.5% (added to the slice's own drop, up to 4.07% against 3%). Flat timing across both levels fails by 59.7 ps of setup
+and 44.1 ps of hold at SS on paths into the slices, so the slice's port budgets have to be set again from it.
+Every miss stands in `signoff/pending`.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 Since the freeze, five register arrays are declared packed (no change of logic), because the RTL comparison of
@@ -43,7 +43,7 @@ the slice's first sign-off run found that synthesis had turned them into memorie
 |---|---|---|---|
 | Main clock at SS, slice | 1.0 GHz | final layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet); routed before the ECO -45.3 ps on 138 endpoints | sign-off command on the ECO layout, `runs/acu_slice_eco.rst` |
 | Hold at FF, slice | met | final layout: +0.8 ps at FF, +9.5 ps at SS | sign-off run of the ECO layout |
-| Main clock at SS, top | 1.0 GHz | converged route: setup -135.3 ps at SS on 2,623 endpoints (request hops to -134.0 ps, feedthrough inputs to -78.7 ps), met at TT and FF; hold -6.8 ps on one scan input; flat timing across both levels -178.0 ps at SS | sign-off command (slack only) and `make checks-flat` on the converged route, `runs/acu_top_signoff.rst` |
+| Main clock at SS, top | 1.0 GHz | ECO layout: setup -78.7 ps at SS on 1,503 endpoints (feedthrough and verdict-ready inputs into the slices; request hops to -20.6 ps), met at TT and FF; hold met (+6.3 ps); routed before the ECO -135.3 ps; flat timing across both levels -59.7 ps at SS | sign-off command (slack) on the ECO layout, `runs/acu_top_eco.rst`; `make checks-flat` on it |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed | second layout, slice flow synthesis and placement |
@@ -52,8 +52,8 @@ the slice's first sign-off run found that synthesis had turned them into memorie
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
 | Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,870 to 1,871 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the converged top route's netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists |
-| SLVT share | at most 32% | slice 10.8%, top's own cells 2.4%, top with eight slices 9.1% | `make checks-vt` on the final databases (converged top route) |
-| Static IR drop | 1.5% per level | slice 1.00% on the ECO layout; top 2.98% on VDD and 3.00% on VSS on the converged route, worst inside slices 1 and 2 (estimates: SRAM power as the limits state) | sign-off runs of the slice's ECO layout and of the converged top route |
+| SLVT share | at most 32% | slice 10.8%, top's own cells 8.0%, top with eight slices 10.2% | `make checks-vt` on the final databases (top ECO layout) |
+| Static IR drop | 1.5% per level | slice 1.00% on the ECO layout; top 2.98% on VDD and 3.00% on VSS on the routed top, worst inside slices 1 and 2; both levels added up, 15 of 16 slice rails over 3% (worst 4.07%) (estimates: SRAM power as the limits state) | sign-off runs of the slice's ECO layout and of the routed top; `make checks-ir` |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.1% branches | sign-off coverage check on the bench of this landing |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
 
@@ -71,7 +71,7 @@ mutant and coverage checks and the top's early run.
 
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
 `make model` (the protocol models, outside CI), the flow stages `make slice-place`, `slice-cts`, `slice-final`,
-`slice-eco` (the scripted ECO on the routed slice, which `slice-final` runs), `slice-final-views`, `top-place`, `top-cts`, `top-final` and `top-eco` (the same ECO on the routed top, not yet run), the
+`slice-eco` (the scripted ECO on the routed slice, which `slice-final` runs), `slice-final-views`, `top-place`, `top-cts`, `top-final` and `top-eco` (the same ECO on the routed top), the
 own checks `make checks` (flat timing across both levels, Vt mix, outline and channels, IR drop of both levels added
 up) and `make checks-bad` (each on its bad input), the scan shift runs `make scan-slice`, `scan-top` and `scan-bad`,
 and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and all of these on them.
