@@ -249,7 +249,12 @@ ir                         open: 2.98% on VDD, 3.00% on VSS against 1.5%
 ========================== ==========================================================================
 
 The clock misses are new: the partial runs had not run the audit, which ``clocks`` needs. The ECO swaps no
-clock cell, so they hold for the ECO layout too. Their cause in the tree has not been traced yet.
+clock cell, so they hold for the ECO layout too. A session of our own on the ECO layout (slow corner, the flow's
+SPEF) read the clock arrivals of host port 3's registers. Its ungated registers (``out_valid``, ``ready_q``,
+``loaded_q``, the host mask and the ready synchronizer) are clocked at 694 to 698 ps, and its input registers
+behind ``u_input_gate`` at 772 to 781 ps. The input registers are most of the 400 port registers and so set the
+mean, and the tree builder did not balance the gate's branch against the free registers of the same column.
+The fix is a delay on the free registers' clock, which needs new routing and was not run.
 
 With a report that has no retired item in its ``ir`` check, ``make checks-ir`` now gives its verdict. It adds the
 top's drop at each slice's pins to the slice's own drop (1.00% on VDD, 0.95% on VSS) and fails on 15 of the 16
