@@ -117,5 +117,12 @@ are the figures from which the slice's port budgets are to be set again.
 ``make scan-top`` on the ECO layout's netlist, with the slice's ``eco`` netlist in each slice: SCAN PASS, 40
 chains. ``make checks-vt``: SLVT 8.0% of the top's own cells and 10.2% of the whole (limit 32%).
 
-Not run on the ECO layout: drc, routing, the timing audit, gatesim, bench, mutants, power and ir. The full
-sign-off run judged the same wires before the swaps (``acu_top_signoff.rst``).
+``--only drc,routing`` (6 jobs) on the ECO layout's database and GDS: both pass, DRC on the same 371 of 1,853
+windows as the full run, with the same 383,458 markers in the 19 rules that stock blocks break too, so the new
+flavors' implant layers break no judged rule::
+
+    PASS  routing      6 of 6 items passed, 873 s
+    PASS  drc          3 of 3 items passed, 5584 s
+
+Not run on the ECO layout: the timing audit (and with it ``clocks``), gatesim, bench, mutants, power and ir. The
+full sign-off run judged the same wires before the swaps (``acu_top_signoff.rst``).
