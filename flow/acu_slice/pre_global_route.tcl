@@ -19,3 +19,13 @@ set_global_routing_layer_adjustment M6 0.25
 # row: the latest register arrival at FF rose from 264 to 521 ps.
 set_routing_layers -clock M2-M6
 set_routing_layers -signal M2-M6
+
+# Clock nets route without the tree builder's double-spacing rule. With it, the
+# first round of detailed routing took about 40 minutes at 5 threads against 24
+# without (seventh layout, same global route), and the gate subtrees' root nets,
+# up to 90 um long through the densest rows, were among the last violations.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
