@@ -2,15 +2,6 @@
 
 source $::env(SLICE_FLOW_DIR)/clock_branch.tcl
 
-# Port budgets count from the built tree's mean arrival, so the SDC is read
-# again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC_FILE)
-
-# As after the floorplan, scan_en and test_mode stay free in the flow, so that
-# hold repair also covers the shift paths.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # Hold repair may use the kit's delay cells, which the flow's dont-use list bars
 # together with every other xp cell. The scan paths between registers of
 # different clock branches took 1,994 of them in the first run.
@@ -24,6 +15,19 @@ detailed_placement
 source $::env(SLICE_SCRIPTS)/scan_order.tcl
 
 estimate_parasitics -placement
+
+# Port budgets count from the tree's mean arrival, so the SDC is read again once
+# the tree is final and has parasitics. Read straight after the branch step,
+# before the new clock nets had parasitics and the buffers had moved, it took a
+# reference register that stood 39 ps after the mean at SS and 22 ps at FF by
+# global route (eighth layout), so hold was repaired against the wrong edge.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+
+# As after the floorplan, scan_en and test_mode stay free in the flow, so that
+# hold repair also covers the shift paths.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
