@@ -7,6 +7,11 @@ source $::env(SLICE_FLOW_DIR)/clock_branch.tcl
 # different clock branches took 1,994 of them in the first run.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+# Hold cells in LVT and SLVT only. The feedthrough inputs need their hold delay
+# at FF and pay for it at SS, and a cell's SS delay is 1.98 times its FF delay
+# in RVT against 1.78 in LVT (HB4xp67), so RVT hold cells take the most setup.
+set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R HB*_ASAP7_75t_R}]
+
 # leaf buffers that legalization drew away from their registers
 source $::env(SLICE_FLOW_DIR)/clock_leaf.tcl
 move_clock_leaf_buffers $clock_leaf_max_um
