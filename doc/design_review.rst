@@ -9,7 +9,8 @@ R2-1 to R2-4. R2-5 is a change that the top's RTL work made to the plan. It is c
 has not yet had a review of its own. A third reading, again by a reviewer with only the requirements, the plan
 and a note of the changes, covered the closure work's changes to the clock trees and the slice's port budgets
 (R3-1 to R3-6). A fourth reading of the same kind covered the scan chains' order by clock leaf and an early
-branch for the slice's feedthrough registers alone (R4-1 to R4-6).
+branch for the slice's feedthrough registers alone (R4-1 to R4-6). The branch failed on the routed slice as
+R4-1 and R4-2 said it could, and was withdrawn, which returns the clock plan to the one the third reading saw.
 
 The budgets that were recomputed and held are the 10-cycle latency against the bound of 11, the SRAM stages, the
 code and entry widths, the 256-cycle table clear, the slice outline and halos, pin density on every edge, the
@@ -207,20 +208,21 @@ marks one that does not exist yet.
        at SS is paid in delay cells (3.06 times as slow at SS as at FF), and the port-skew limit stops it at about
        18 ps, below the 30 ps that the repair was missing.
      - serious
-     - Kept, because the layouts came out better than the estimate: with the branch the repair ran to its end
-       instead of stopping on the feedthrough inputs, and hold after global routing went from -91.7 ps (TNS
-       -8,157 ps) against the repair's 10 ps margin to -7.7 ps (TNS -377 ps). The request stage then missed setup
-       by 24.3 ps, so it gets a second buffer stage (eighth layout: setup -6.4 ps, hold -14.0 ps against the
-       margin). The port-fed minimums are to be read again from flat timing once the top is built on new slice
-       views.
-     - ``runs/acu_slice_layout4.rst``
+     - Withdrawn. The branch was kept for the seventh to tenth layouts, because with it the hold repair after
+       global routing ran to its end. The tenth layout, routed, failed the sign-off command's port-skew check at
+       SS (64.5 ps, 292 of 1,549 port registers over 50 ps, the earliest a write-bus register), as the case
+       predicted. Part of the hold repair's trouble had other causes (a reference register picked before the
+       tree was final, write-bus registers far from their pins, RVT hold cells), which are fixed, and the
+       feedthrough registers are back on the tree builder's balanced branch.
+     - ``runs/acu_slice_layout4.rst``, ``runs/acu_slice_layout10.rst``
    * - R4-2
      - The port-skew limit has about 6 ps left at SS on the earliest feedthrough register, and a chain end on a
        late gated register (up to 59 ps after the mean at SS) would fail the limit at its scan port in shift mode.
      - moderate
-     - Open. Chain ends stay where the stitch step put them. The sign-off command's port-skew check on the routed
-       layout, in both modes, decides.
-     - sign-off clocks check on the next routed slice (planned)
+     - The first half happened: the tenth layout's port skew at SS was 64.5 ps (``clocks`` check, functional
+       mode). Closed with R4-1 by withdrawing the branch. Shift mode passed (0.5 ns limit there), so chain ends
+       stay where the stitch step put them.
+     - sign-off ``clocks`` check on the tenth layout (``runs/acu_slice_layout10.rst``)
    * - R4-3
      - If the chains were ordered before the branch edit, the groups would follow leaf nets that the edit splits,
        and hops between early and late registers inside one group would go uncounted. Hops from an early group

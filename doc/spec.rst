@@ -243,7 +243,9 @@ macro), which leaves about 18 um for the three pin channels, or about 6 um each.
 would need 100 um of halos alone, so the row would not fit. The row is 46 um tall with its halos, which leaves
 about 24 um for each band. The north band holds the request stage, window and update engine, with the write-bus
 registers under their pins. The south band holds SEC-DED, the tag check, the counters and the verdict queue, with
-the read-return registers over their pins.
+the read-return registers over their pins. The flow puts every feedthrough register there after global placement,
+in the 16 rows (4.3 um) along its input edge, because the placer alone left about half of the write-bus registers
+far to the south, where their input wires missed setup (``runs/acu_slice_layout10.rst``).
 
 Pins are on the north and south edges only, on the vertical layers M3 (36 nm pitch) and M5 (48 nm pitch), which
 offer 48.6 tracks per um together.
@@ -349,13 +351,11 @@ for two hold cells on each of the 1,152 feedthrough inputs of a slice, 2,304 cel
 the core.
 
 With the minimum of -45 ps that flat timing later gave these inputs, about 70 ps of delay cells are needed at
-the mean, and those cells take about two and a half times as long at SS, where the inputs' setup window is. So
-the slice clocks its feedthrough registers early. The tree builder puts every register without a clock gate on
-one branch, balanced against the gated ones with delay buffers above its root. The flow takes those delay buffers
-out and gives the branch's other registers one buffer stage back at their leaves (two for the request stage,
-whose accept path from ``req_valid`` needs the later clock). On the eighth layout's tree, with placement
-parasitics, this put the feedthrough registers about 16 ps before the mean at FF and 34 ps before it at SS, inside
-the port-skew limit of 50 ps.
+the mean, and those cells take about twice as long at SS, where the inputs' setup window is. The hold cells are
+therefore LVT or SLVT, whose SS delay is 1.78 and 1.65 times their FF delay against 1.98 in RVT (``HB4xp67``),
+and the feedthrough registers stay on the tree builder's balanced branch. An early branch for them alone was
+tried in the eighth to tenth layouts. Routed, it put them up to 64 ps before the port registers' mean at SS,
+outside the port-skew limit of 50 ps (``runs/acu_slice_layout10.rst``).
 
 Power grid
 ----------

@@ -1,7 +1,5 @@
 # After the clock tree: constraints again, then timing repair
 
-source $::env(SLICE_FLOW_DIR)/clock_branch.tcl
-
 # Hold repair may use the kit's delay cells, which the flow's dont-use list bars
 # together with every other xp cell. The scan paths between registers of
 # different clock branches took 1,994 of them in the first run.
