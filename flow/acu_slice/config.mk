@@ -91,3 +91,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_global_route.tcl
+# Slew repair aims 20% under the limit. Routed wires came out slower than the
+# global route's estimate, and 31 pins ended up to 51 ps over the 320 ps limit
+# (tenth layout), on the write-bus registers' outputs to the south edge.
+export SLEW_MARGIN = 20
