@@ -1,10 +1,10 @@
-Slice, eighth to eleventh layouts (detailed-route time, port reference, feedthrough placement, hold cells)
-=========================================================================================================
+Slice, eighth to twelfth layouts (detailed-route time, port reference, feedthrough placement, hold cells)
+========================================================================================================
 
 These runs look at why the slice's detailed routing takes three hours, and why the feedthrough inputs miss
 setup after global routing although every bit carries hold cells. The eighth layout's global route was run again
 without the failed hold-mending hook. The ninth layout starts from its placement, the tenth from global placement
-and the eleventh from the tenth's placement, at 8 threads (the eleventh at 4) in scratch work folders.
+and the eleventh and twelfth from the tenth's placement, at 4 to 8 threads in scratch work folders.
 
 Detailed-route time and the clock rule
 --------------------------------------
@@ -70,7 +70,9 @@ register under its input pin, in 16 rows along that edge, and legalization keeps
 Figures at global routing
 -------------------------
 
-The flow's own figures, from its two-corner session after the repair at global routing:
+The flow's own figures, from its two-corner session after the repair at global routing. The eighth layout's row
+in the runs table had shown the setup repair's last line (-6.4 ps); the report after the hold repair reads
+-26.2 ps, and the table now gives that.
 
 ======================================  ==============  ==============  ==============  ==============
 Figure                                  eighth          ninth           tenth           eleventh
@@ -165,3 +167,59 @@ on port skew at SS only::
 
 So the early branch for the feedthrough registers is withdrawn (review rows R4-1 and R4-2). The full sign-off run
 of this layout was not made.
+
+Eleventh layout, routed
+-----------------------
+
+The eleventh layout (LVT and SLVT hold cells, still with the early branch) was routed for comparison, at 8 threads
+beside the twelfth's detailed routing, and taken through fill and the flow's final report, without the ECO or a
+sign-off run, since its tree is the tenth's. Detailed routing took 47 min 38 s (10 rounds, 14,387 violations after
+round 0, clean after round 9). The flow's final report:
+
+==========================================  ==========================  ==========================
+Figure (flow's final report)                tenth, routed               eleventh, routed
+==========================================  ==========================  ==========================
+setup WNS, TNS at SS                        -33.4 ps, -1,691.8 ps       -36.6 ps, -969.7 ps
+setup endpoints failing                     252                         108
+hold endpoints failing                      10 (worst -7.2 ps)          11 (worst -5.7 ps)
+slew over 320 ps                            34 pins                     24 pins
+==========================================  ==========================  ==========================
+
+Twelfth layout: balanced tree, routed and checked
+-------------------------------------------------
+
+The twelfth layout is the flow at this point: no early branch (the tree builder's balance), LVT and SLVT hold
+cells, the feedthrough registers under their pins, the reference register picked on the final tree, no clock rule,
+and slew repair 20% under the limit. It started from the tenth layout's placement. At global routing it read
+-40.3 ps of setup (TNS -2,576 ps, worst ``req_data[8]`` into ``u_req_stage.data_s4[8]``) and -11.8 ps of hold against
+the repair's margin (TNS -493 ps, on write-bus inputs), at 8,032 um2 (59%). Detailed routing took 41 min 0 s
+(12 rounds, 14,652 violations after round 0, clean after round 11).
+
+==========================================  ==========================  ==========================
+Figure                                      routed (flow's report)      after the ECO
+==========================================  ==========================  ==========================
+setup WNS, TNS at SS                        -47.8 ps, -3,459.4 ps       -14.9 ps, -788 ps (sign-off)
+setup endpoints failing                     319                         189 (sign-off)
+hold at FF                                  222 endpoints               -14.7 ps, 51 endpoints (sign-off)
+slew over 320 ps                            43 pins                     5 pins at SS (sign-off), worst 343.2 ps
+SLVT share                                  11.0%                       12.4% (662 swaps)
+==========================================  ==========================  ==========================
+
+The sign-off command's ``slack``, ``clocks`` and ``electrical`` checks on the ECO layout (``--only``, 8 jobs)::
+
+    fail setup/func/SS: -0.014898 ns (at least 0), req_valid to u_req_stage.index_s4[0]$_DFF_P_/D;
+         189 of 11539 endpoints miss, by 0.788 ns in all
+    fail hold/func/FF: -0.014747 ns (at least 0), dp_wr_in[279] to u_feedthrough.wr_out[279]$_DFF_P_/D;
+         51 of 11538 endpoints miss, by 0.2069 ns in all
+    fail slew/func/SS: 5 pins over; worst _31956_/A 0.3432 ns (at most 0.32)
+    PASS  clocks       10 of 10 items passed
+
+Port skew now passes at every corner. The hold misses are all write-bus inputs, and the worst setup path is the
+request stage's accept path from ``req_valid``, which the withdrawn branch had clocked later. The full sign-off
+run of this layout was not made, and no top has been built on its views yet. The ECO stage's own readout (its
+two-corner session) gave -7.7 ps of setup on 3 endpoints and -15.6 ps of hold on 62, so its setup figure is
+7 ps better than the sign-off command's.
+
+Stage times (the twelfth layout, on a shared machine): the tree 5 min and global routing 21 min at 6 threads,
+then at 8 threads detailed routing 41 min, fill, the final report and the GDS 3 min, the ECO with its report and
+GDS 6 min, the three views 2 min, and the three sign-off checks 12 min.

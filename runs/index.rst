@@ -68,10 +68,18 @@ top, balance, late derate       cts, trial     -91.3     -2,644     -37.6     n/
 slice, 4th, scan order          global route   -3.3      -6.9       -50.2 (m) 0        n/a             7,867      ``acu_slice_layout4.rst``
 slice, 6th, clock buffers moved global route   +0.1      0          -91.7 (m) 0        n/a             7,910      ``acu_slice_layout4.rst``
 slice, 7th, early feedthrough   global route   -24.3     -213.2     -7.7 (m)  0        n/a             7,905      ``acu_slice_layout4.rst``
-slice, 8th, request stage later global route   -6.4      -19.7      -14.0 (m) 0        n/a             7,950      ``acu_slice_layout4.rst``
+slice, 8th, request stage later global route   -26.2     -3,542     -14.0 (m) 0        n/a             7,950      ``acu_slice_layout4.rst``
 top, grid on floorplan, deck    floorplan      n/a       n/a        n/a       n/a      2 via rules     n/a        ``acu_top_grid.rst``
-top, scan order, trial 3       cts, trial     -94.0     n/a        +7.6      n/a      n/a             see record ``acu_top_clock_trial.rst``
-top, scan order, trial 3       global route   +0.2      0          +10.0     0        n/a             see record ``acu_top_clock_trial.rst``
+top, scan order, trial 3        cts, trial     -94.0     n/a        +7.6      n/a      n/a             see record ``acu_top_clock_trial.rst``
+top, scan order, trial 3        global route   +0.2      0          +10.0     0        n/a             see record ``acu_top_clock_trial.rst``
+slice, 7th, DRT without rule    route, rd 2    n/a       n/a        n/a       0        3,438 (rd 2)    n/a        ``acu_slice_layout10.rst``
+slice, 9th, reference fixed     global route   -42.0     -1,828     -8.6 (m)  0        n/a             7,930      ``acu_slice_layout10.rst``
+slice, 10th, registers placed   global route   -31.9     -2,704     -4.1 (m)  0        n/a             7,941      ``acu_slice_layout10.rst``
+slice, 10th, 45 min route       routed         -33.4     -1,692     -7.2      0        0 (round 7)     7,941      ``acu_slice_layout10.rst``
+slice, 10th, ECO (Vt swaps)     ECO            -7.3      -52.3      -4.4      0        0               7,941      ``acu_slice_layout10.rst``
+slice, 10th, ECO, clocks        sign-off check n/a       n/a        n/a       n/a      n/a             7,941      ``acu_slice_layout10.rst``
+slice, 11th, LVT hold cells     global route   -39.2     -1,260     -12.5 (m) 0        n/a             7,960      ``acu_slice_layout10.rst``
+slice, 12th, balanced tree      global route   -40.3     -2,576     -11.8 (m) 0        n/a             8,032      ``acu_slice_layout10.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

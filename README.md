@@ -13,7 +13,7 @@ The picture is the routed top (1,088.7 x 161.2 um): the strip with the host port
 update sequencer along the north edge, the eight slices in a row below it, and the band of port buffers along the
 south edge. `runs/acu_slice_route.png` shows a routed slice.
 
-**Status: the slice is signed off, the top is not, and the assembled design does not close flat.** The slice's
+**Status: the slice's second layout is signed off, the layout that the current flow builds and the top are not, and the assembled design does not close flat.** The slice's
 final layout (its second, after a scripted ECO that swaps threshold-voltage flavors only) ended its full sign-off
 run with **SIGNOFF PASS acu_slice** (`runs/acu_slice_signoff.rst`, `runs/acu_slice_eco.rst`). The top's final
 layout is its converged route with the same kind of ECO (`runs/acu_top_eco.rst`). Its full sign-off run passes
@@ -25,13 +25,16 @@ across both levels misses by up to 96.6 ps of setup at SS on the feedthrough inp
 The closure work since then has set the slice's port budgets again from flat timing (`runs/acu_slice_budgets.rst`),
 balanced the top's columns to the slice's mean insertion and its host ports' ungated registers to their gated ones
 (`runs/acu_top_clock_trial.rst`), and reworked the top's grid, which brings the top's drop to 0.96% and 1.03% in
-the sign-off IR check on a probe of the final layout (`runs/acu_top_grid.rst`). Both levels now put their scan
-chains in order by clock leaf after the tree, which took the hold cells on scan hops from 3,538 to 416 in the
-slice and from 8,047 to 2,904 at the top, and the slice moves its clock buffers back to their loads and clocks its
-feedthrough registers early. The slice's eighth layout reaches global routing at 59% with setup at -6.4 ps and
-hold 4 ps short (`runs/acu_slice_layout4.rst`), and a top trial on the old slice views reaches it with setup and
-hold met (+0.2 ps and +10.0 ps after repair, no overflow). None of this is in a signed-off layout yet: no new layout of
-either level has been routed in detail, so the signed-off slice is still the second layout. Every miss stands in
+the sign-off IR check on a probe of the final layout (`runs/acu_top_grid.rst`). Both levels put their scan chains
+in order by clock leaf after the tree. The slice's flow has changed further since its signed-off layout: clock nets
+route without the tree builder's double-spacing rule, which took detailed routing from about 3 h to 41 to 48
+minutes; the port budgets' reference register is picked once the tree is final; every feedthrough register stands
+under its input pin; hold cells are LVT or SLVT; and an early clock branch for the feedthrough registers was
+routed, failed the port-skew check at SS (64.5 ps against 50) and was withdrawn (`runs/acu_slice_layout10.rst`).
+The twelfth layout, which this flow builds, passes the clock checks after its ECO and misses setup by 14.9 ps
+(189 endpoints, request stage), hold at FF by 14.7 ps (51 write-bus inputs) and the slew limit on 5 pins. So the
+signed-off slice is still the second layout, which an earlier flow built, `make signoff` from this commit would
+not sign the slice off, and no top has been routed on the new slice views yet. Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
@@ -43,14 +46,14 @@ the slice's first sign-off run found that synthesis had turned them into memorie
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock at SS, slice | 1.0 GHz | final layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet); routed before the ECO -45.3 ps on 138 endpoints | sign-off command on the ECO layout, `runs/acu_slice_eco.rst` |
-| Hold at FF, slice | met | final layout: +0.8 ps at FF, +9.5 ps at SS | sign-off run of the ECO layout |
+| Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet); routed before the ECO -45.3 ps on 138 endpoints. Twelfth layout (current flow) after its ECO: -14.9 ps on 189 endpoints | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout10.rst` |
+| Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Twelfth layout: -14.7 ps at FF on 51 write-bus inputs | sign-off runs of the ECO layouts |
 | Main clock at SS, top | 1.0 GHz | ECO layout: setup -78.7 ps at SS on 1,503 endpoints (feedthrough and verdict-ready inputs into the slices; request hops to -20.6 ps), met at TT and FF; hold met (+6.3 ps); routed before the ECO -135.3 ps; flat timing across both levels -59.7 ps at SS | sign-off command (slack) on the ECO layout, `runs/acu_top_eco.rst`; `make checks-flat` on it |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed | second layout, slice flow synthesis and placement |
 | Top cells | about 22,000 planned, corrected to 29,000 | 29,327 synthesized from the current RTL (27,140 logic cells), slices as black boxes | top flow synthesis |
-| Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to eighth layouts, best 58.0% (fourth), none routed in detail | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst` (commits 8cd7736 to 2b7f8ee) |
+| Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% routed in the tenth to twelfth | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst` (commits 8cd7736 to 2b7f8ee) and `runs/acu_slice_layout10.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
 | Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,870 to 1,871 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the converged top route's netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists |
