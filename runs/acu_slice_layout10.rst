@@ -220,6 +220,12 @@ run of this layout was not made, and no top has been built on its views yet. The
 two-corner session) gave -7.7 ps of setup on 3 endpoints and -15.6 ps of hold on 62, so its setup figure is
 7 ps better than the sign-off command's.
 
+.. image:: acu_slice_layout12.png
+   :width: 600
+
+The picture is the twelfth layout after its ECO, drawn by ``flow/scripts/layout_image.tcl`` with the signal wires
+(the feedthrough's M5 columns in red), the M6 straps and the five SRAMs.
+
 Stage times (the twelfth layout, on a shared machine): the tree 5 min and global routing 21 min at 6 threads,
 then at 8 threads detailed routing 41 min, fill, the final report and the GDS 3 min, the ECO with its report and
 GDS 6 min, the three views 2 min, and the three sign-off checks 12 min.
