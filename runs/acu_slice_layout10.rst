@@ -223,8 +223,8 @@ two-corner session) gave -7.7 ps of setup on 3 endpoints and -15.6 ps of hold on
 .. image:: acu_slice_layout12.png
    :width: 600
 
-The picture is the twelfth layout after its ECO, drawn by ``flow/scripts/layout_image.tcl`` with the signal wires
-(the feedthrough's M5 columns in red), the M6 straps and the five SRAMs.
+The picture is the twelfth layout after its ECO, drawn by ``flow/scripts/layout_image.tcl`` with its signal
+wires, the M5 and M6 straps and the five SRAMs.
 
 Stage times (the twelfth layout, on a shared machine): the tree 5 min and global routing 21 min at 6 threads,
 then at 8 threads detailed routing 41 min, fill, the final report and the GDS 3 min, the ECO with its report and
