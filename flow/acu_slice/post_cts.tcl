@@ -20,10 +20,10 @@ source $::env(SLICE_SCRIPTS)/scan_order.tcl
 estimate_parasitics -placement
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again once
-# the tree is final and has parasitics. Read straight after the branch step,
-# before the new clock nets had parasitics and the buffers had moved, it took a
-# reference register that stood 39 ps after the mean at SS and 22 ps at FF by
-# global route (eighth layout), so hold was repaired against the wrong edge.
+# the tree is final and has parasitics. Read before the clock buffers had moved
+# and before new clock nets had parasitics, it took a reference register that
+# stood 39 ps after the mean at SS and 22 ps at FF by global route (eighth
+# layout), so hold was repaired against the wrong edge.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
 
