@@ -1,5 +1,5 @@
 Slice, eighth to twelfth layouts (detailed-route time, port reference, feedthrough placement, hold cells)
-========================================================================================================
+=========================================================================================================
 
 These runs look at why the slice's detailed routing takes three hours, and why the feedthrough inputs miss
 setup after global routing although every bit carries hold cells. The eighth layout's global route was run again

@@ -152,3 +152,27 @@ repair and hold at +10.0 ps after 126 more hold buffers::
 
 These figures rest on the old slice views. The trial was not routed in detail, so the new grid has not been
 through the router or the sign-off command's DRC, and the top's IR drop with the grid as routed is not known.
+
+Fourth trial: the twelfth slice layout's views
+----------------------------------------------
+
+The same placement was taken through the tree and global routing again (6 threads, 59 minutes) on the views of the
+slice's twelfth layout (``runs/acu_slice_layout10.rst``), whose feedthrough registers stand under their pins with
+LVT and SLVT hold cells, on the tree builder's balanced branch. Its mean register insertion is 277.8 ps at SS and
+181.2 ps at FF (263.1 and 175.2 ps in the old views). The top's column balance put 3 delay buffers in each column.
+
+===================================  ==================  ==================
+Figure                               third (old views)   fourth (new views)
+===================================  ==================  ==================
+setup WNS after the tree's repair    -94.0 ps            -110.0 ps
+hold buffers after the tree          5,057               2,347
+hold WNS after the tree's repair     +7.6 ps             +10.0 ps
+global-route overflow                0                   0
+slew violations repaired at GR       99 (151 buffers)    100 (153 buffers)
+setup WNS after GR repair            +0.2 ps             +1.1 ps
+hold WNS after GR repair (m)         +10.0 ps            +10.0 ps (126 more buffers)
+===================================  ==================  ==================
+
+The worst setup after the tree is again on the port stations' clock-gate enables, and global routing's repair
+closed it. Less than half as many hold cells were needed in front of the slices. The trial was not routed in
+detail, and the twelfth slice layout itself is not signed off.

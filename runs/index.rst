@@ -80,6 +80,8 @@ slice, 10th, ECO (Vt swaps)     ECO            -7.3      -52.3      -4.4      0 
 slice, 10th, ECO, clocks        sign-off check n/a       n/a        n/a       n/a      n/a             7,941      ``acu_slice_layout10.rst``
 slice, 11th, LVT hold cells     global route   -39.2     -1,260     -12.5 (m) 0        n/a             7,960      ``acu_slice_layout10.rst``
 slice, 12th, balanced tree      global route   -40.3     -2,576     -11.8 (m) 0        n/a             8,032      ``acu_slice_layout10.rst``
+top, trial 4, 12th slice views  cts, trial     -110.0    n/a        +10.0 (m) n/a      n/a             see record ``acu_top_clock_trial.rst``
+top, trial 4, 12th slice views  global route   +1.1      0          +10.0 (m) 0        n/a             see record ``acu_top_clock_trial.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

@@ -34,7 +34,7 @@ routed, failed the port-skew check at SS (64.5 ps against 50) and was withdrawn 
 The twelfth layout, which this flow builds, passes the clock checks after its ECO and misses setup by 14.9 ps
 (189 endpoints, request stage), hold at FF by 14.7 ps (51 write-bus inputs) and the slew limit on 5 pins. So the
 signed-off slice is still the second layout, which an earlier flow built, `make signoff` from this commit would
-not sign the slice off, and no top has been routed on the new slice views yet. Every miss stands in
+not sign the slice off. A top trial on the twelfth layout's views reaches global routing with setup and hold met (+1.1 ps and +10.0 ps after repair, no overflow) and less than half the hold cells of the old views, but no top has been routed on them yet (`runs/acu_top_clock_trial.rst`). Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
@@ -71,7 +71,7 @@ Figures on the SRAM paths rest on the kit's typical-only SRAM model and are esti
 runs the landing checks: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the slice flow through global placement with its placement and target checks, and `signoff run --early` on
 the placed slice and on the top's synthesized netlist. It needs the tools below on the `PATH`. A whole run from a
-clean checkout took 45 minutes on 15 cores at the last landing, most of it in the bench's Verilator builds, the
+clean checkout took 39 minutes on 15 cores at the last landing, most of it in the bench's Verilator builds, the
 mutant and coverage checks and the top's early run.
 
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
