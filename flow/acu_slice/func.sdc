@@ -56,7 +56,7 @@ set_output_delay {*}$outside -min -20 [get_ports {upd_credit rsp_valid rsp_data[
 
 # data-path feedthrough
 set_input_delay {*}$outside -max 650 [get_ports {dp_wr_in[*]}]
-set_input_delay {*}$outside -min -45 [get_ports {dp_wr_in[*]}]
+set_input_delay {*}$outside -min -35 [get_ports {dp_wr_in[*]}]
 set_output_delay {*}$outside -max 590 [get_ports {dp_wr_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dp_wr_out[*]}]
 set_input_delay {*}$outside -max 620 [get_ports {dp_rd_in[*]}]
