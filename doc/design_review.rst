@@ -11,6 +11,10 @@ and a note of the changes, covered the closure work's changes to the clock trees
 (R3-1 to R3-6). A fourth reading of the same kind covered the scan chains' order by clock leaf and an early
 branch for the slice's feedthrough registers alone (R4-1 to R4-6). The branch failed on the routed slice as
 R4-1 and R4-2 said it could, and was withdrawn, which returns the clock plan to the one the third reading saw.
+A fifth reading of the same kind covered the top's reworked power grid, the delay of each host port's ungated
+registers to its gated ones in the top's tree, and the slice's write-bus input minimum from a second flat reading
+(R5-1 to R5-4). It worked the grid's pitches and the IR shares through and found them sound, and left the grid's
+DRC open, since the top had not been routed with it then.
 
 The budgets that were recomputed and held are the 10-cycle latency against the bound of 11, the SRAM stages, the
 code and entry widths, the 256-cycle table clear, the slice outline and halos, pin density on every edge, the
@@ -250,3 +254,38 @@ marks one that does not exist yet.
      - minor
      - The budgets hold them (500 ps maximum, 0 ps minimum, in both modes). The note left them out.
      - ``make checks-budgets``
+   * - R5-1
+     - The second flat reading puts the request inputs at -35.1 ps at FF against their -20 ps minimum, besides
+       the 843.5 ps maximum against 650. A request bit with under 15 ps of hold slack in the slice then fails
+       flat hold at FF while both levels pass alone, and hold delay added at the top costs it about 38 ps more
+       at SS on a hop that already misses by 193 ps.
+     - serious
+     - Left to the top: its request hops are to be rebuilt (repeaters on the upper layers, or the slice pins
+       driven from a register), and the rebuilt hop must meet 0 ps at the slice pins at FF. Open in pending
+       under flat timing.
+     - flat timing (``make checks-flat``), failing until the hops are rebuilt
+   * - R5-2
+     - The update inputs read -78.8 ps at FF against -20 ps. The top would need about 59 ps more hold delay at
+       FF, about 148 ps at SS with its hold cells, against 38 ps of room under the 260 ps maximum.
+     - serious
+     - The update and response inputs get -85 ps (6 ps of margin) and the slice adds the hold delay, since
+       behind these pins it has about 670 ps at SS.
+     - slice budgets (``make checks-budgets``); the slice's thirteenth layout and its sign-off run; flat timing
+   * - R5-3
+     - The write-bus minimum keeps 3 ps over its flat figure (-32.0 against -35 ps) and the verdict ready's
+       maximum 0.5 ps (519.5 against 520). The top balances the slice columns at SS only, and at FF the slices
+       land 8.5 to 15.1 ps after the top's mean, a spread that nothing controls, so a rebuilt slice 4 ps later
+       at FF fails flat hold on the write bus with both levels passing alone.
+     - moderate
+     - The slice's views give its mean insertion at SS, TT and FF, and flat timing at both corners runs after
+       every rebuild of either level as part of ``make signoff``, so such a shift shows there. Balancing the
+       top's columns at FF as well is not built.
+     - flat timing (``make checks-flat``)
+   * - R5-4
+     - The grid is built on a slice pitch of 136.512 um, but the plan's 113 um slices, 6 um channels and 980 um
+       die leave no room for it, and the longest request hop grows to about 887 um.
+     - moderate
+     - None needed: the specification's floorplan gives the die (1,088.7 x 161.2 um), the 6.8 um channels and
+       the longest hop (about 950 um, port 3 to slice 0) from the slice as built. The change note given to the
+       reader left that out.
+     - specification, Floorplan section (Top)

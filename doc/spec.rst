@@ -364,6 +364,14 @@ The slice has M1 and M2 rails, M5 straps and M6 straps. The M5 straps cross the 
 pins, and the M6 straps are the slice's supply pins. The top has M8 and M9 over the whole die, with via stacks
 through M7 to the slices' M6 pins and down to its own rails in the strip and the band.
 
+The slice pitch (136.5 um) is no multiple of the 10.8 um M7 pitch, so with one M7 pattern every slice would meet
+the straps at another offset from its pins. Over each slice the top's M7 therefore comes in VDD and VSS pairs at
+10.8 um counted from the slice's own outline, with one pair on its centre line, and elsewhere it runs at 10.8 um
+with a VDD strap at each end of the rows. M8 pairs run at the slice's supply-pin pitch, each centred on a pin
+pair, and M9 pairs at an eighth of the slice pitch, so that a pair straddles every slice's centre line. The vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, because the kit's default
+arrays break the deck's cut spacing.
+
 The static drop limit of 3% per rail is split between the levels, because their drops add. The slice may drop 1.5%
 from its M6 pins to any cell, and the top 1.5% from its own supply pins to the slices' pins and its own cells
 (10.5 mV each at the typical corner's 0.7 V). For IR analysis each ``fakeram_256x64`` counts 4 mW and each

@@ -45,7 +45,7 @@ set_output_delay {*}$outside -min 0 [get_ports {vrd_valid vrd_data[*]}]
 
 # update broadcast and response, registers in the strip above
 set_input_delay {*}$outside -max 260 [get_ports {upd_valid upd_data[*] rsp_ready}]
-set_input_delay {*}$outside -min -20 [get_ports {upd_valid upd_data[*] rsp_ready}]
+set_input_delay {*}$outside -min -85 [get_ports {upd_valid upd_data[*] rsp_ready}]
 set_output_delay {*}$outside -max 260 [get_ports {upd_credit rsp_valid rsp_data[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {upd_credit rsp_valid rsp_data[*]}]
 
