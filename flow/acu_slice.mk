@@ -55,19 +55,37 @@ slice-final: slice-cts
 	$(SLICE_ORFS) finish
 	$(MAKE) --no-print-directory -C $(SLICE_ROOT) slice-eco
 
-# slice-eco: scripted ECO on the routed slice (threshold-voltage swaps for setup and data slew, no new wiring)
-# as the flow variant eco, then the final report and GDS there
+# slice-eco: scripted ECO on the routed slice as the flow variant eco (threshold-voltage swaps for setup and data
+# slew, no new wiring), then the final report and GDS there, and a readout of each mode and corner in a session of
+# its own, as the sign-off command times them
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/acu_slice/eco
+SLICE_ECO_REPORTS = $(SLICE_WORK)/reports/asap7/acu_slice/eco
 SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
 SLICE_FINAL_RESULTS = $(SLICE_ECO_RESULTS)
-.PHONY: slice-eco
-slice-eco: override SLICE_THREADS = 2
+.PHONY: slice-eco slice-eco-readout slice-eco-buffers
 slice-eco:
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO_RESULTS)/
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=$(SLICE_ROOT)/flow/acu_slice/func.sdc
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	$(SLICE_ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory -C $(SLICE_ROOT) slice-eco-readout
+
+slice-eco-readout:
+	for mode in func shift; do for corner in slow fast; do \
+	  $(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_readout_$${mode}_$${corner} \
+	    ECO_REPORT_CORNER=$$corner ECO_REPORT_SDC=$(SLICE_ROOT)/flow/acu_slice/$$mode.sdc || exit 1; \
+	done; done
+	cat $(SLICE_ECO_REPORTS)/eco_readout_*.txt
+
+# slice-eco-buffers: new buffers for slew and hold on the ECO layout, with the changed nets routed again, then the
+# final report, GDS and readout. It is not part of slice-final yet: its detailed route takes as long as the first
+# one (about 40 minutes), because the router's first round works through the whole slice again.
+slice-eco-buffers:
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route ECO_SDC=$(SLICE_ROOT)/flow/acu_slice/func.sdc
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory -C $(SLICE_ROOT) slice-eco-readout
 
 # slice-views: LEF and the slow, fast and typical Liberty views of the globally placed slice, for the top's
 # early runs; each corner in a session of its own, since a session with both gives the fast view the slow

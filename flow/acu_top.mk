@@ -63,12 +63,15 @@ top-final: top-cts
 	$(TOP_ORFS) grt
 	$(call TOP_ORFS_AT,$(TOP_ROUTE_THREADS)) finish
 
-# top-eco: threshold-voltage swaps on the routed top as the flow variant eco, then the final report and GDS there.
-# The top leaves out the port-skew step, which would move its tree's balance of slices against registers, and
-# slows cells on paths under 8 ps of hold, since sign-off times the scan inputs a few ps below the ECO session.
+# top-eco: threshold-voltage swaps on the routed top as the flow variant eco, then the final report and GDS there,
+# and a readout of each mode and corner in a session of its own. The top leaves out the port-skew step, which would
+# move its tree's balance of slices against registers, and slows cells on paths under 8 ps of hold, since sign-off
+# times the scan inputs a few ps below the ECO session.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/acu_top/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/acu_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-.PHONY: top-eco
+TOP_ECO_ROUTE_ORFS = $(call TOP_ORFS_AT,$(TOP_ROUTE_THREADS)) FLOW_VARIANT=eco
+.PHONY: top-eco top-eco-readout top-eco-buffers
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
@@ -76,3 +79,21 @@ top-eco:
 	  ECO_PORT_SKEW=0 ECO_HOLD_TARGET_PS=8
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-readout
+
+top-eco-readout:
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_readout_$${mode}_$${corner} \
+	    ECO_REPORT_CORNER=$$corner ECO_REPORT_SDC=$(TOP_ROOT)/flow/acu_top/$$mode.sdc || exit 1; \
+	done; done
+	cat $(TOP_ECO_REPORTS)/eco_readout_*.txt
+
+# top-eco-buffers: new buffers for slew and hold on the top's ECO layout, with the changed nets routed again, then
+# the final report, GDS and readout. It is not part of top-final yet: the router's first round works through the
+# whole top again, which makes it as long as the first detailed route (over an hour).
+top-eco-buffers:
+	$(TOP_ECO_ROUTE_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ECO_SDC=$(TOP_ROOT)/flow/acu_top/func.sdc ECO_HOLD_MARGIN_PS=8
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-readout

@@ -10,16 +10,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set base_dir [file join [file dirname $::env(RESULTS_DIR)] base]
 read_db $base_dir/6_final.odb
 
+# The flow extracts one SPEF, which is read for each corner.
+read_spef -corner slow $base_dir/6_final.spef
+read_spef -corner fast $base_dir/6_final.spef
+
 # The SDC is read as after the tree (post_cts.tcl), with scan_en and test_mode
-# free, so that hold covers the shift paths too.
+# free, so that hold covers the shift paths too. It is read after the SPEF,
+# since the port budgets' reference register is picked on the parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-
-# The flow extracts one SPEF, which is read for each corner.
-read_spef -corner slow $base_dir/6_final.spef
-read_spef -corner fast $base_dir/6_final.spef
 
 # in the SDC's units (ps), as get_property and find_timing_paths read them
 set setup_margin_ps 5
