@@ -91,6 +91,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/post_global_route.tcl
 # Slew repair aims 20% under the limit. Routed wires came out slower than the
 # global route's estimate, and 31 pins ended up to 51 ps over the 320 ps limit
 # (tenth layout), on the write-bus registers' outputs to the south edge.

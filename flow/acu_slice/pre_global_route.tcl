@@ -29,6 +29,3 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-
-# hold cells in LVT and SLVT only, as after the tree
-set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R HB*_ASAP7_75t_R}]
