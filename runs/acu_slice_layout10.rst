@@ -42,6 +42,13 @@ parasitics have been estimated. In the tenth layout the reference register (``u_
 25 ps after the mean at SS and 9 ps after it at FF by global routing, so the placement estimate still leaves an
 offset.
 
+Correction (thirteenth layout's session). The offsets in this record compare the reference register's late
+arrival with the sign-off command's mean, which counts every register at the midpoint of its early and late
+arrivals, so they overstate each offset by about 5% of the insertion delay (about 18 ps at SS and 11 ps at FF).
+Scaled back to the midpoint, the eighth layout's reference stood about 21 ps after the mean at SS and 11 ps at
+FF, the tenth's about 7 ps and -1 ps and the eleventh's about 9 ps and 2 ps. Measured at the midpoint, the
+twelfth layout's stood 4.3 ps and 1.0 ps after the mean at global routing.
+
 Feedthrough registers under their pins
 --------------------------------------
 
@@ -120,8 +127,8 @@ port delays from the flow's reference register, in ps):
 ======================================  ==============  ==============
 Figure                                  tenth           eleventh
 ======================================  ==============  ==============
-reference register after the mean, SS   24.7            26.7
-reference register after the mean, FF   9.4             12.7
+reference register after the mean, SS   24.7 (late)     26.7 (late)
+reference register after the mean, FF   9.4 (late)      12.7 (late)
 ``dp_wr_in`` setup at SS, worst/median  -27.9 / 14.9    -35.4 / 7.4
 ``dp_rd_in`` setup at SS, worst/median  -26.1 / -3.9    -30.3 / 31.3
 ``dp_wr_in`` hold at FF, worst/median   -5.9 / 15.6     11.9 / 24.0

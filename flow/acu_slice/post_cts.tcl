@@ -22,7 +22,7 @@ estimate_parasitics -placement
 # Port budgets count from the tree's mean arrival, so the SDC is read again once
 # the tree is final and has parasitics. Read before the clock buffers had moved
 # and before new clock nets had parasitics, it took a reference register that
-# stood 39 ps after the mean at SS and 22 ps at FF by global route (eighth
+# stood about 21 ps after the mean at SS and 11 ps at FF by global route (eighth
 # layout), so hold was repaired against the wrong edge.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)

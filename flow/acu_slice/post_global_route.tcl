@@ -1,12 +1,9 @@
 # After global routing: constraints again, then repair
 
 # The flow's own repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR)
-# and runs here instead, once the SDC has been read on global-route parasitics.
-# The port budgets count from the register nearest the mean clock arrival, and
-# the one picked after the tree, on placement estimates, stood 33 ps after the
-# mean at SS and 18 ps after it at FF by global route (twelfth layout). Hold on
-# the write-bus inputs was then repaired about 20 ps short of what sign-off
-# asks.
+# and runs here instead, once the SDC has been read on global-route parasitics,
+# so that the budgets' reference register is picked as the sign-off command
+# picks it, on the parasitics nearest the routed ones.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
