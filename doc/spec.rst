@@ -353,7 +353,11 @@ the core.
 With the minimum of -45 ps that flat timing later gave these inputs, about 70 ps of delay cells are needed at
 the mean, and those cells take about twice as long at SS, where the inputs' setup window is. The hold cells are
 therefore LVT or SLVT, whose SS delay is 1.78 and 1.65 times their FF delay against 1.98 in RVT (``HB4xp67``),
-and the feedthrough registers stay on the tree builder's balanced branch. An early branch for them alone was
+and the feedthrough registers stay on the tree builder's balanced branch. With the clock and slew of the routed
+paths the ratio is nearer 2.5 for ``HB4xp67`` (about 31 ps at FF against 78 ps at SS), and the repair puts one
+whole cell into each fix. After global routing the repair therefore uses buffers only (``BUFx2`` in LVT or SLVT,
+about 12 ps at FF), whose smaller steps fit the setup left at SS. The write-bus inputs now get -35 ps and the
+read-return inputs keep -45 ps (Slice port budgets). An early branch for them alone was
 tried in the eighth to tenth layouts. Routed, it put them up to 64 ps before the port registers' mean at SS,
 outside the port-skew limit of 50 ps (``runs/acu_slice_layout10.rst``).
 
