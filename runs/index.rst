@@ -82,6 +82,14 @@ slice, 11th, LVT hold cells     global route   -39.2     -1,260     -12.5 (m) 0 
 slice, 12th, balanced tree      global route   -40.3     -2,576     -11.8 (m) 0        n/a             8,032      ``acu_slice_layout10.rst``
 top, trial 4, 12th slice views  cts, trial     -110.0    n/a        +10.0 (m) n/a      n/a             see record ``acu_top_clock_trial.rst``
 top, trial 4, 12th slice views  global route   +1.1      0          +10.0 (m) 0        n/a             see record ``acu_top_clock_trial.rst``
+top, trial 4, 12th slice views  routed         n/a       n/a        n/a       0        0 (round 8)     122,400    ``acu_top_route4.rst``
+top, trial 4, Vt ECO            sign-off check -43.9     -798       +6.5      0        0               122,400    ``acu_top_route4.rst``
+top, trial 4, flat with 12th    flat timing    -44.0     -844       -0.5      n/a      n/a             n/a        ``acu_top_route4.rst``
+slice, 12th tree, new GRT step  global route   -22.6     n/a        -46.1     0        n/a             n/a        ``acu_slice_layout13.rst``
+slice, 13th, delay cells free   global route   -20.6     n/a        -45.9     0        n/a             n/a        ``acu_slice_layout13.rst``
+slice, 13th, buffers only       global route   -31.2     n/a        -5.9      0        n/a             n/a        ``acu_slice_layout13.rst``
+slice, 13th, 38 min route       routed         n/a       n/a        n/a       0        0 (round 9)     8,049      ``acu_slice_layout13.rst``
+slice, 13th, ECO (Vt swaps)     ECO readout    -18.3     -223       -5.5      0        0               8,049      ``acu_slice_layout13.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

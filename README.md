@@ -14,28 +14,25 @@ update sequencer along the north edge, the eight slices in a row below it, and t
 south edge. `runs/acu_slice_route.png` shows a routed slice.
 
 **Status: the slice's second layout is signed off, the layout that the current flow builds and the top are not, and the assembled design does not close flat.** The slice's
-final layout (its second, after a scripted ECO that swaps threshold-voltage flavors only) ended its full sign-off
-run with **SIGNOFF PASS acu_slice** (`runs/acu_slice_signoff.rst`, `runs/acu_slice_eco.rst`). The top's final
-layout is its converged route with the same kind of ECO (`runs/acu_top_eco.rst`). Its full sign-off run passes
-DRC, routing, LVS, equivalence, gate-level simulation, the bench, coverage, mutants, power and the timing audit,
-and misses on setup at SS (-78.7 ps after the ECO), data slew (84 pins), static IR drop (2.98% against 1.5%) and
-the clock tree (port skew 99.6 ps, clock slew 1.25 ps over at TT) (`runs/acu_top_signoff.rst`). Flat timing
-across both levels misses by up to 96.6 ps of setup at SS on the feedthrough inputs into the slices.
+second layout, built by an earlier flow with a scripted ECO that swaps threshold-voltage flavors only, ended its
+full sign-off run with **SIGNOFF PASS acu_slice** (`runs/acu_slice_signoff.rst`, `runs/acu_slice_eco.rst`).
 
-The closure work since then has set the slice's port budgets again from flat timing (`runs/acu_slice_budgets.rst`),
-balanced the top's columns to the slice's mean insertion and its host ports' ungated registers to their gated ones
-(`runs/acu_top_clock_trial.rst`), and reworked the top's grid, which brings the top's drop to 0.96% and 1.03% in
-the sign-off IR check on a probe of the final layout (`runs/acu_top_grid.rst`). Both levels put their scan chains
-in order by clock leaf after the tree. The slice's flow has changed further since its signed-off layout: clock nets
-route without the tree builder's double-spacing rule, which took detailed routing from about 3 h to 41 to 48
-minutes; the port budgets' reference register is picked once the tree is final; every feedthrough register stands
-under its input pin; hold cells are LVT or SLVT; and an early clock branch for the feedthrough registers was
-routed, failed the port-skew check at SS (64.5 ps against 50) and was withdrawn (`runs/acu_slice_layout10.rst`).
-The twelfth layout, which this flow builds, passes the clock checks after its ECO and misses setup by 14.9 ps
-(189 endpoints, request stage), hold at FF by 14.7 ps (51 write-bus inputs) and the slew limit on 5 pins. So the
-signed-off slice is still the second layout, which an earlier flow built, `make signoff` from this commit would
-not sign the slice off. A top trial on the twelfth layout's views reaches global routing with setup and hold met (+1.1 ps and +10.0 ps after repair, no overflow) and less than half the hold cells of the old views, but no top has been routed on them yet (`runs/acu_top_clock_trial.rst`). Every miss stands in
-`signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
+The current slice flow builds the thirteenth layout (`runs/acu_slice_layout13.rst`). Its repair after global
+routing uses buffers only, because the kit's delay cells cost about 2.5 times more setup at SS than the hold they
+give at FF, and its write-bus and update inputs take new minimums from a second flat reading. Its feedthrough inputs
+now meet setup and hold. After its ECO it misses setup at SS by 18.3 ps on 23 endpoints (the request stage's accept
+path), hold at FF by 5.5 ps on 5 window registers and the slew limit on 9 pins, so `make signoff` from this
+commit would not sign the slice off. A buffer ECO with incremental routing (`make slice-eco-buffers`,
+`make top-eco-buffers`) is written for those misses but is not yet part of the sign-off sequence, since its detailed
+route reroutes the whole level.
+
+The top was routed on the twelfth slice layout's views with its rebalanced tree and reworked grid
+(`runs/acu_top_route4.rst`). The sign-off command's checks on it give a static drop of 1.03% on VDD and 1.09% on
+VSS (was 2.98% and 3.00%), hold met in both modes, setup -43.9 ps at SS on 43 endpoints (all on the request hop
+from port 0 into slice 7) and 100 slew pins on unbuffered request-bus wires. Its clock checks did not finish. Flat
+timing of that top with the twelfth slice layout meets every feedthrough register path in all eight slices in the
+functional mode, and misses setup on the same request hop (-44.0 ps) and hold on one update input (-0.5 ps). Every
+miss stands in `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 Since the freeze, five register arrays are declared packed (no change of logic), because the RTL comparison of
@@ -46,9 +43,9 @@ the slice's first sign-off run found that synthesis had turned them into memorie
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet); routed before the ECO -45.3 ps on 138 endpoints. Twelfth layout (current flow) after its ECO: -14.9 ps on 189 endpoints | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout10.rst` |
-| Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Twelfth layout: -14.7 ps at FF on 51 write-bus inputs | sign-off runs of the ECO layouts |
-| Main clock at SS, top | 1.0 GHz | ECO layout: setup -78.7 ps at SS on 1,503 endpoints (feedthrough and verdict-ready inputs into the slices; request hops to -20.6 ps), met at TT and FF; hold met (+6.3 ps); routed before the ECO -135.3 ps; flat timing across both levels -59.7 ps at SS | sign-off command (slack) on the ECO layout, `runs/acu_top_eco.rst`; `make checks-flat` on it |
+| Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet). Thirteenth layout (current flow) after its ECO: -18.3 ps on 23 endpoints, no feedthrough input among them | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout13.rst` |
+| Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Thirteenth layout: -5.5 ps at FF on 5 window registers | sign-off runs of the ECO layouts |
+| Main clock at SS, top | 1.0 GHz | fourth clock-trial layout on the twelfth slice layout's views, ECO: setup -43.9 ps at SS on 43 endpoints (request hop from port 0 into slice 7), met at TT and FF, hold met in both modes; flat with the twelfth slice layout -44.0 ps at SS, every feedthrough path met | sign-off command (slack) on that layout and `make checks-flat`, `runs/acu_top_route4.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed | second layout, slice flow synthesis and placement |
