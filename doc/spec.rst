@@ -448,7 +448,8 @@ of its own with the slices as black boxes (27,150 without buffers and ties, with
 of its own), above the plan's 22,000 because each slice station holds three entries (see below), and the planned
 size is corrected to about 29,000. The slice budgets
 at its own ports follow from the top's and are set in the slice's constraints. They
-are rebudgeted from flat timing across both levels (to be measured, flat timing run).
+are set from flat timing across both levels, worst of the eight slices at SS for the maximums and at FF for the
+minimums, and the slice's budgets document gives both readings and the margins.
 
 Dependent reads
 ~~~~~~~~~~~~~~~
