@@ -44,14 +44,14 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["upd_*", "rsp_*"]
-input_ns = [-0.02, 0.26]
+input_ns = [-0.085, 0.26]
 output_ns = [-0.02, 0.26]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["dp_wr_*"]
-input_ns = [-0.045, 0.65]
+input_ns = [-0.035, 0.65]
 output_ns = [0.0, 0.59]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
