@@ -143,10 +143,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Changed nets are timed on global-route estimates here. The final report
-# extracts the whole level again.
-estimate_parasitics -global_routing
-report_state "after the buffer ECO"
+# No timing readout here: global-route estimates for the rerouted nets read
+# far from their extraction (thirteenth slice layout: setup +3.7 ps here,
+# -24.5 ps extracted). The final report extracts the level again, and the
+# readout times it.
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
