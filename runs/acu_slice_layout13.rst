@@ -69,10 +69,41 @@ misses are a scan hop in the window and two of the window's ``older_count`` regi
 The twelfth layout, for comparison, read -14.9 ps on 189 endpoints, -14.7 ps on 51 write-bus inputs and 5 slew
 pins in the sign-off command's own run.
 
-Not done
---------
+Sign-off run
+------------
 
-The buffer ECO (``make slice-eco-buffers``) was tried on the twelfth layout only as far as its repair: with delay
-cells free it found no hold fix, and with buffers only it took hold from 51 endpoints (-14.7 ps) to 37 (-11.3 ps)
-before routing. Its detailed route was stopped to leave memory to the top's route, and it was not run on this
-layout, whose hold and slew misses it would address.
+``signoff run signoff/acu_slice.toml -j 6`` on the ECO layout, every group, without ``--record``, took about an hour
+beside the top's checks and ended::
+
+    SIGNOFF FAIL acu_slice (not signed off): 24 passed; failed: sdc, record; open: slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+DRC, LVS, routing, clocks (port skew and clock slew at every corner), IR (1.04% on VDD and 1.11% on VSS), power,
+equivalence, gate-level simulation, bench, coverage and mutants pass. ``slack`` and ``electrical`` are open on the
+pending rows: setup -18.3 ps at SS on 23 endpoints, hold -5.5 ps at FF on 5 endpoints in both modes, and 9 slew pins
+(worst 341.8 ps), the same figures as the readout in the functional mode. ``sdc`` failed because the sign-off
+configuration still held the write-bus inputs to the old -45 ps minimum; the configuration now gives the new
+budgets, and ``--only sdc`` on this layout with it passes (20 of 20 items). ``record`` fails on a run without ``--record``, since
+the routed wire length (358,710 um) is not the recorded one of the second layout (328,550 um).
+
+Buffer ECO
+----------
+
+``make slice-eco-buffers`` was run on this layout in a copy (variant ``eco3``, 4 threads, 36 minutes beside the
+sign-off run). The repair found 71 slew
+pins with its 20% margin and inserted 64 buffers, and 7 hold buffers, and 198 nets were routed again. The router's
+first round had 2,572 violations (15,091 in the first route), and the route was clean after 7 rounds. The
+readout afterwards:
+
+============= ===================================== ===================================== ==========
+Mode, corner  Setup                                 Hold                                  Slew pins
+============= ===================================== ===================================== ==========
+func, SS      -24.5 ps, 64 endpoints, TNS -675 ps   -10.9 ps, 1 endpoint                  1
+func, FF      +86.7 ps                              -13.5 ps, 1 endpoint                  0
+============= ===================================== ===================================== ==========
+
+It took the slew pins from 9 to 1 and the hold misses from 5 to 1, but setup got worse (23 endpoints to 64) and the
+last hold miss deeper, since the rerouted nets came out slower than their SPEF before. So the stage stays out of the
+sign-off sequence until it times its own changes on extracted parasitics before it writes the layout. Its own
+last report, on global-route estimates for every net, had read setup +3.7 ps and hold -27.8 ps on 305 endpoints,
+far from both, so the stage no longer prints it.
