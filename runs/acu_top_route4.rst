@@ -80,6 +80,13 @@ ir          Drop 1.03% on VDD and 1.09% on VSS against the top's 1.5%, with the 
 clocks      not finished at this landing (its port audit visits all 19,805 ports)
 =========== ====================================================================================================
 
+The project's IR share check (``make checks-ir``) on a second ``--only ir`` run of this layout and the thirteenth
+slice layout's full run passes: every slice rail stays within 3% of the supply, the worst at 1.105% on VSS (slice
+1.105%, top 0.000% at its pins) and 1.066% on VDD (slice 1.042%, top 0.023%). The first ``--only ir`` run could not
+be read by the check, because it carried the top's old pending row for the drop as an item, and the check stops
+on an item it does not know. The probe of the old layout with this grid had read 0.34% at the slice pins, so the
+top's share there now rests on this one reading.
+
 Flat timing
 -----------
 

@@ -21,10 +21,11 @@ The current slice flow builds the thirteenth layout (`runs/acu_slice_layout13.rs
 routing uses buffers only, because the kit's delay cells cost about 2.5 times more setup at SS than the hold they
 give at FF, and its write-bus and update inputs take new minimums from a second flat reading. Its feedthrough inputs
 now meet setup and hold. After its ECO it misses setup at SS by 18.3 ps on 23 endpoints (the request stage's accept
-path), hold at FF by 5.5 ps on 5 window registers and the slew limit on 9 pins, so `make signoff` from this
-commit would not sign the slice off. A buffer ECO with incremental routing (`make slice-eco-buffers`,
-`make top-eco-buffers`) is written for those misses but is not yet part of the sign-off sequence, since its detailed
-route reroutes the whole level.
+path), hold at FF by 5.5 ps on 5 window registers and the slew limit on 9 pins, and its full sign-off run passes
+every other check (DRC, LVS, clocks, IR, equivalence, gate-level simulation, bench, mutants), so `make signoff` from
+this commit would not sign the slice off. A buffer ECO with incremental routing (`make slice-eco-buffers`,
+`make top-eco-buffers`) took the slew pins to 1 and the hold misses to 1 on a copy of that layout, but its rerouted
+nets cost setup (64 endpoints), so it is not yet part of the sign-off sequence.
 
 The top was routed on the twelfth slice layout's views with its rebalanced tree and reworked grid
 (`runs/acu_top_route4.rst`). The sign-off command's checks on it give a static drop of 1.03% on VDD and 1.09% on
@@ -50,12 +51,12 @@ the slice's first sign-off run found that synthesis had turned them into memorie
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed | second layout, slice flow synthesis and placement |
 | Top cells | about 22,000 planned, corrected to 29,000 | 29,327 synthesized from the current RTL (27,140 logic cells), slices as black boxes | top flow synthesis |
-| Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% routed in the tenth to twelfth | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst` (commits 8cd7736 to 2b7f8ee) and `runs/acu_slice_layout10.rst` |
+| Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% routed in the tenth to thirteenth (the thirteenth 55% after the tree, 8,049 um2 routed) | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst`, `runs/acu_slice_layout10.rst` and `runs/acu_slice_layout13.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
 | Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,870 to 1,871 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the converged top route's netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists |
 | SLVT share | at most 32% | slice 10.8%, top's own cells 8.0%, top with eight slices 10.2% | `make checks-vt` on the final databases (top ECO layout) |
-| Static IR drop | 1.5% per level | slice 1.00% on the ECO layout; top 2.98% on VDD and 3.00% on VSS on the routed top, worst inside slices 1 and 2, and 0.96% and 1.03% on a probe of the ECO layout with the reworked grid, not yet built by the flow; both levels added up, 15 of 16 slice rails over 3% (worst 4.07%) on the old grid (estimates: SRAM power as the limits state) | sign-off runs of the slice's ECO layout and of the routed top; sign-off IR check on the grid probe (`runs/acu_top_grid.rst`); `make checks-ir` |
+| Static IR drop | 1.5% per level | slice 1.00% on the second layout, 1.04% (VDD) and 1.11% (VSS) on the thirteenth; top 1.03% and 1.09% on the fourth clock-trial layout with the reworked grid (2.98% and 3.00% on the old grid); both levels added up, every slice rail within 3% (worst 1.11% on VSS; the top adds 0.02% or less at the slice pins, where a probe of the old layout read 0.34%) (estimates: SRAM power as the limits state) | sign-off IR checks of those layouts (`runs/acu_slice_layout13.rst`, `runs/acu_top_route4.rst`); `make checks-ir` on the two |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.1% branches | sign-off coverage check on the bench of this landing |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
 
@@ -68,12 +69,14 @@ Figures on the SRAM paths rest on the kit's typical-only SRAM model and are esti
 runs the landing checks: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the slice flow through global placement with its placement and target checks, and `signoff run --early` on
 the placed slice and on the top's synthesized netlist. It needs the tools below on the `PATH`. A whole run from a
-clean checkout took 39 minutes on 15 cores at the last landing, most of it in the bench's Verilator builds, the
+clean checkout took 38 minutes on 15 cores at the last landing, most of it in the bench's Verilator builds, the
 mutant and coverage checks and the top's early run.
 
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
 `make model` (the protocol models, outside CI), the flow stages `make slice-place`, `slice-cts`, `slice-final`,
-`slice-eco` (the scripted ECO on the routed slice, which `slice-final` runs), `slice-final-views`, `top-place`, `top-cts`, `top-final` and `top-eco` (the same ECO on the routed top), the
+`slice-eco` (the scripted ECO on the routed slice, which `slice-final` runs, with a readout of each mode and
+corner), `slice-eco-buffers` (the buffer ECO, not yet in the sign-off sequence), `slice-final-views`, `top-place`,
+`top-cts`, `top-final`, `top-eco` and `top-eco-buffers` (the same on the routed top), the
 own checks `make checks` (flat timing across both levels, Vt mix, outline and channels, IR drop of both levels added
 up) and `make checks-bad` (each on its bad input), the scan shift runs `make scan-slice`, `scan-top` and `scan-bad`,
 and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and all of these on them.
