@@ -74,7 +74,10 @@ module acu_req_stage
   logic       want_operation;
   logic       drop;
   logic       reserved_q;
-  logic       operation_slot;
+  logic       idle_read;
+  logic       idle_update;
+  logic [9:0] idle_index;
+  logic       idle_reads_bank;
   logic       data_gated_clk;
 
   // waiting operation
@@ -123,10 +126,15 @@ module acu_req_stage
   end
 
   // slot of this cycle
+  // req_valid arrives late in the cycle, so each register that it steers gets both of its
+  // next values from the other inputs, and accept picks one of them last.
   assign accept = req_valid & ready_q;
-  assign operation_slot = ~accept & ~reserved_q;
-  assign read_enter = operation_slot & read_waiting;
-  assign update_enter = operation_slot & update_waiting & ~read_waiting;
+  assign idle_read = ~reserved_q & read_waiting;
+  assign idle_update = ~reserved_q & update_waiting & ~read_waiting;
+  assign idle_index = idle_update ? update_index : read_index;
+  assign idle_reads_bank = (idle_update & ~update_tag_op) | idle_read;
+  assign read_enter = idle_read & ~accept;
+  assign update_enter = idle_update & ~accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +146,7 @@ module acu_req_stage
       request_s4 <= accept;
       update_s4 <= update_enter;
       read_s4 <= read_enter;
-      reads_bank_s4 <= (accept & ~req_data[SREQ_REJECT]) | (update_enter & ~update_tag_op) | read_enter;
+      reads_bank_s4 <= accept ? ~req_data[SREQ_REJECT] : idle_reads_bank;
     end
   end
 
@@ -146,13 +154,7 @@ module acu_req_stage
     tag_op_s4 <= update_tag_op;
     entry_s4 <= update_entry;
     older_s4 <= entered & ~free_select;
-    if (accept) begin
-      index_s4 <= req_data[REQ_DPA_LSB+DPA_INDEX_LSB+:10];
-    end else if (update_enter) begin
-      index_s4 <= update_index;
-    end else begin
-      index_s4 <= read_index;
-    end
+    index_s4 <= accept ? req_data[REQ_DPA_LSB+DPA_INDEX_LSB+:10] : idle_index;
   end
 
   acu_clock_gate u_data_gate (

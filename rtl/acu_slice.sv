@@ -98,7 +98,7 @@ module acu_slice
   logic                      ready_q;
   logic                      accept;
   logic                      room;
-  logic [3:0]                inflight_next;
+  logic [3:0]                inflight_kept;
   logic                      handshake;
   logic                      head_valid;
 
@@ -258,7 +258,7 @@ module acu_slice
     .head_tag_op           (update_tag_op),
     .waiting               (waiting),
     .update_enter          (update_enter),
-    .inflight_next         (inflight_next),
+    .inflight_kept         (inflight_kept),
     .entered_mask          (entered),
     .block_forward         (block_forward),
     .entry_index           (entry_index),
@@ -483,7 +483,7 @@ module acu_slice
     .accept       (accept),
     .ready_now    (ready_q),
     .room         (room),
-    .inflight_next(inflight_next),
+    .inflight_kept(inflight_kept),
     .push         (verdict_valid),
     .push_data    ({cause, drop, poison, data_s9}),
     .head_valid   (head_valid),

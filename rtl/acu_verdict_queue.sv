@@ -13,7 +13,7 @@ module acu_verdict_queue
   input  logic                accept,
   input  logic                ready_now,
   output logic                room,
-  output logic [3:0]          inflight_next,
+  output logic [3:0]          inflight_kept,
 
   // verdicts from the last pipeline stage
   input  logic                push,
@@ -31,6 +31,8 @@ module acu_verdict_queue
   localparam int RING = DEPTH - 1;
 
   logic [3:0]          inflight;
+  logic [3:0]          inflight_taken;
+  logic [3:0]          inflight_next;
   wire  [VRD_BITS-1:0] ring [RING];
   logic [2:0]          write_pointer;
   logic [2:0]          read_pointer;
@@ -45,7 +47,9 @@ module acu_verdict_queue
 
   // admission count
   assign handshake = head_valid & vrd_ready;
-  assign inflight_next = inflight + {3'd0, accept} - {3'd0, handshake};
+  assign inflight_kept = inflight - {3'd0, handshake};
+  assign inflight_taken = inflight + 4'd1 - {3'd0, handshake};
+  assign inflight_next = accept ? inflight_taken : inflight_kept;
   assign room = ({1'b0, inflight} + {4'd0, ready_now}) < 5'(DEPTH);
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module acu_window
   output logic                      head_tag_op,
   output logic [WINDOW_DEPTH-1:0]   waiting,
   input  logic                      update_enter,
-  input  logic [3:0]                inflight_next,
+  input  logic [3:0]                inflight_kept,
 
   // state for the block match
   output logic [WINDOW_DEPTH-1:0]   entered_mask,
@@ -238,8 +238,9 @@ module acu_window
       end else if (tag_store_select[i]) begin
         error[i] <= tag_store_error;
       end
+      // An update enters only in a slot without a request, so its count leaves out req_valid.
       if (enter[i]) begin
-        older_count[i] <= inflight_next;
+        older_count[i] <= inflight_kept;
       end else if (handshake && (older_count[i] != 4'd0)) begin
         older_count[i] <= older_count[i] - 4'd1;
       end
