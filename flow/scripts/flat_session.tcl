@@ -189,9 +189,29 @@ proc ::sta::all_registers {args} {
   }
   return $found
 }
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the
+# registers behind the gates would go untimed and drop out of that mean. The shift session therefore leaves
+# scan_en free. The functional paths into the scan flops are then timed as well, which only adds checks.
+set ::held_free {}
+if {$mode eq "shift"} {
+  rename ::set_case_analysis ::set_case_analysis_flat
+  proc ::set_case_analysis {value pins} {
+    if {[lmap pin $pins { get_full_name $pin }] eq {scan_en}} {
+      lappend ::held_free scan_en
+      return
+    }
+    ::set_case_analysis_flat $value $pins
+  }
+}
 set sdc_status [catch {quiet "reading $sdc" read_sdc $sdc} sdc_result]
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
+if {$mode eq "shift"} {
+  rename ::set_case_analysis {}
+  rename ::set_case_analysis_flat ::set_case_analysis
+  if {$::held_free ne {scan_en}} { stop "the shift constraints set no case on scan_en, or set it more than once" }
+  puts "NOTE: scan_en left free in the shift session, so that the gated registers keep their clocks"
+}
 if {$sdc_status} { return -code error $sdc_result }
 if {!$ideal} { set_propagated_clock [all_clocks] }
 # The SRAMs inside the slices have a typical view only, so they take twice the cells' derate, as in the
