@@ -67,7 +67,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
-export PLACE_DENSITY = 0.60
+# With the end ports' stations in regions of their own, global placement at
+# 0.60 diverged at the end of its routability passes (GPL-0305); at 0.58 it
+# converged in 707 iterations.
+export PLACE_DENSITY = 0.58
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
@@ -89,6 +92,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # seventh placement, before repair, it read -95.0 ps with global-route
 # parasitics against -3,063.9 ps without it (runs/acu_top_route.rst).
 export ENABLE_RESISTANCE_AWARE = 1
+# Slew repair aims 20% under the limit, as in the slice, and pre_global_route.tcl
+# caps the distance between repeaters.
+export SLEW_MARGIN = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -35,3 +35,12 @@ set strip_y [expr {$slice_y + $slice_height + $halo_rows * $row}]
 # host ports and port stations.
 set slice_rows 64
 set gap_rows 20
+
+# A port's bus runs from its station to the port's station beside every slice
+# in one cycle. Over the pins of host port 0 the station stood about 890 um
+# from the centre of slice 7, and that hop missed setup by 44 ps after routing
+# (the top's fourth clock trial). The placement region of each port station
+# therefore lies within station_reach um of the centre of either end slice,
+# which moves the end ports' stations about 170 um inward, and the wire from
+# the host port to its station becomes a register hop of that length.
+set station_reach 760.0

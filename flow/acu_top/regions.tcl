@@ -4,9 +4,10 @@
 # pull along the row on a slice station, and each slice's stations, arbiter and
 # link drift towards the middle with the host ports. The slice's ready loop
 # through its arbiter then spans up to 460 um. Each slice's own registers are
-# therefore held in the lower strip rows above it, and each host port with its
-# port station in the upper rows over its pins. Gates and repair buffers stay
-# free and follow their registers.
+# therefore held in the lower strip rows above it, and each host port in the
+# upper rows over its pins, with its port station unless that would stand too
+# far from an end slice. Gates and repair buffers stay free and follow their
+# registers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,9 +71,15 @@ foreach slice $slices {
     [dict get $members $owner]
 }
 
-# each host port and port station, 90 um wide over its pins
+# each host port over its pins, and its port station within reach of both end slices
 set half_width [expr {45 * $dbu}]
 set core [$block getCoreArea]
+set slice_centres [lsort -integer [lmap slice $slices {
+  set box [$slice getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}]]
+set station_low [expr {[lindex $slice_centres end] - round($station_reach * $dbu) + $half_width}]
+set station_high [expr {[lindex $slice_centres 0] + round($station_reach * $dbu) - $half_width}]
 foreach owner [lsort [dict keys $members]] {
   if {![regexp {^g_port\[(\d+)\]} $owner -> port]} continue
   set pin_x {}
@@ -82,8 +89,23 @@ foreach owner [lsort [dict keys $members]] {
       lappend pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     }
   }
-  set centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-  set left [expr {max([$core xMin], $centre - $half_width)}]
-  set right [expr {min([$core xMax], $centre + $half_width)}]
-  add_region "${owner}_host" [list $left $port_region_bottom $right $strip_top] [dict get $members $owner]
+  set host_centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
+  set station_centre [expr {min(max($host_centre, $station_low), $station_high)}]
+
+  set host_cells {}
+  set station_cells {}
+  foreach inst [dict get $members $owner] {
+    if {[string first "${owner}.u_port_station." [plain_name $inst]] == 0 && $station_centre != $host_centre} {
+      lappend station_cells $inst
+    } else {
+      lappend host_cells $inst
+    }
+  }
+
+  foreach {name centre cells} [list host $host_centre $host_cells station $station_centre $station_cells] {
+    if {![llength $cells]} continue
+    set left [expr {max([$core xMin], $centre - $half_width)}]
+    set right [expr {min([$core xMax], $centre + $half_width)}]
+    add_region "${owner}_$name" [list $left $port_region_bottom $right $strip_top] $cells
+  }
 }
