@@ -55,9 +55,11 @@ slice-final: slice-cts
 	$(SLICE_ORFS) finish
 	$(MAKE) --no-print-directory -C $(SLICE_ROOT) slice-eco
 
-# slice-eco: scripted ECO on the routed slice as the flow variant eco (threshold-voltage swaps for setup and data
-# slew, no new wiring), then the final report and GDS there, and a readout of each mode and corner in a session of
-# its own, as the sign-off command times them
+# slice-eco: scripted ECO on the routed slice as the flow variant eco, in two rounds of threshold-voltage swaps with
+# the final report after each (no new wiring). The first works on setup and data slew. The second starts from the
+# first's extraction, swaps with a smaller hold guard, slows cells on paths under 2 ps of hold where setup has 20 ps
+# of room, and swaps for setup once more. Then the GDS and a readout of each mode and corner in a session of its
+# own, as the sign-off command times them.
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/acu_slice/eco
 SLICE_ECO_REPORTS = $(SLICE_WORK)/reports/asap7/acu_slice/eco
 SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
@@ -67,6 +69,10 @@ slice-eco:
 	mkdir -p $(SLICE_ECO_RESULTS)
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO_RESULTS)/
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=$(SLICE_ROOT)/flow/acu_slice/func.sdc
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_ECO_ORFS) do-6_report
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt2 ECO_SDC=$(SLICE_ROOT)/flow/acu_slice/func.sdc \
+	  ECO_SOURCE=self ECO_HOLD_GUARD_PS=3 ECO_HOLD_TARGET_PS=2 ECO_SETUP_ROOM_PS=20
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	$(SLICE_ECO_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory -C $(SLICE_ROOT) slice-eco-readout

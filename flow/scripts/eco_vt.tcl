@@ -7,12 +7,18 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set base_dir [file join [file dirname $::env(RESULTS_DIR)] base]
-read_db $base_dir/6_final.odb
+# The first round starts from the routed level. A later round
+# (ECO_SOURCE=self) starts from this variant's own final database, after the
+# buffer ECO has routed its nets and the final report has extracted them.
+set source_dir [file join [file dirname $::env(RESULTS_DIR)] base]
+if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) eq "self"} {
+  set source_dir $::env(RESULTS_DIR)
+}
+read_db $source_dir/6_final.odb
 
 # The flow extracts one SPEF, which is read for each corner.
-read_spef -corner slow $base_dir/6_final.spef
-read_spef -corner fast $base_dir/6_final.spef
+read_spef -corner slow $source_dir/6_final.spef
+read_spef -corner fast $source_dir/6_final.spef
 
 # The SDC is read as after the tree (post_cts.tcl), with scan_en and test_mode
 # free, so that hold covers the shift paths too. It is read after the SPEF,
@@ -24,7 +30,7 @@ set_propagated_clock [all_clocks]
 
 # in the SDC's units (ps), as get_property and find_timing_paths read them
 set setup_margin_ps 5
-set hold_guard_ps 10
+set hold_guard_ps [expr {[info exists ::env(ECO_HOLD_GUARD_PS)] ? $::env(ECO_HOLD_GUARD_PS) : 10}]
 set slew_limit_ps 320
 set max_rounds 30
 set slvt_cap 0.30
@@ -226,59 +232,71 @@ if {$port_skew_rounds > 0} {
 report_worst_slack -max -digits 1
 
 # setup: one flavor faster on every cell of each failing path, round by round
-for {set round 1} {$round <= $max_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max $setup_margin_ps -sort_by_slack]
-  if {[llength $paths] == 0} break
-  set candidates [dict create]
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      dict set candidates [$inst getName] $inst
+proc setup_swaps {} {
+  global max_rounds setup_margin_ps hold_guard_ps skipped_hold slvt_cap
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $setup_margin_ps -sort_by_slack]
+    if {[llength $paths] == 0} break
+    set candidates [dict create]
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        dict set candidates [$inst getName] $inst
+      }
     }
-  }
-  set count 0
-  dict for {name inst} $candidates {
-    if {![swappable $inst] || [faster_master [[$inst getMaster] getName]] eq ""} continue
-    if {[inst_hold_slack $inst] < $hold_guard_ps} {
-      incr skipped_hold
-      continue
+    set count 0
+    dict for {name inst} $candidates {
+      if {![swappable $inst] || [faster_master [[$inst getMaster] getName]] eq ""} continue
+      if {[inst_hold_slack $inst] < $hold_guard_ps} {
+        incr skipped_hold
+        continue
+      }
+      incr count [swap_faster $inst]
     }
-    incr count [swap_faster $inst]
+    set share [slvt_share]
+    puts [format "setup round %d: %d failing paths, %d cells on them, %d swapped, worst %.1f ps, SLVT %.1f%%" \
+      $round [llength $paths] [dict size $candidates] $count [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {100 * $share}]]
+    if {$count == 0 || $share > $slvt_cap} break
   }
-  set share [slvt_share]
-  puts [format "setup round %d: %d failing paths, %d cells on them, %d swapped, worst %.1f ps, SLVT %.1f%%" \
-    $round [llength $paths] [dict size $candidates] $count [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {100 * $share}]]
-  if {$count == 0 || $share > $slvt_cap} break
 }
 
 # hold: revert swaps on hold paths that now fail
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-  if {[llength $paths] == 0} break
-  set count 0
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name [$pin instance]]
-      if {![dict exists $original $name]} continue
-      lassign [dict get $original $name] from inst
-      replace_cell [sta_instance $inst] [lindex [get_lib_cells */$from] 0]
-      dict unset original $name
-      incr count
+proc revert_for_hold {} {
+  global original
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    if {[llength $paths] == 0} break
+    set count 0
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {![dict exists $original $name]} continue
+        lassign [dict get $original $name] from inst
+        replace_cell [sta_instance $inst] [lindex [get_lib_cells */$from] 0]
+        dict unset original $name
+        incr count
+      }
     }
+    puts "hold round $round: [llength $paths] failing paths, $count swaps reverted"
+    if {$count == 0} break
   }
-  puts "hold round $round: [llength $paths] failing paths, $count swaps reverted"
-  if {$count == 0} break
 }
 
+setup_swaps
+revert_for_hold
+
 # hold: one flavor slower on the data cells of paths still under the hold
-# target (ECO_HOLD_TARGET_PS, the top only), where setup has room. The top's
-# target is above zero because the sign-off command times its scan inputs in
-# shift mode, a few ps below this session.
+# target (ECO_HOLD_TARGET_PS), where setup has room. The top's target is above
+# zero because the sign-off command times its scan inputs in shift mode, a few
+# ps below this session. The slice's second round uses it on feedthrough inputs
+# whose hold cells leave a window of a few ps between setup and hold, so it
+# also lowers the room and the guard of the setup swaps (ECO_SETUP_ROOM_PS,
+# ECO_HOLD_GUARD_PS); the room is read again after every swap.
 set hold_target_rounds [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? 4 : 0}]
 set hold_target_ps [expr {$hold_target_rounds > 0 ? $::env(ECO_HOLD_TARGET_PS) : 0}]
-set setup_room_ps 60
+set setup_room_ps [expr {[info exists ::env(ECO_SETUP_ROOM_PS)] ? $::env(ECO_SETUP_ROOM_PS) : 60}]
 proc slower_master {master_name} {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} { return "" }
   set next [expr {$flavor eq "SL" ? "L" : "R"}]
@@ -332,6 +350,13 @@ for {set round 1} {$round <= $hold_target_rounds} {incr round} {
   puts [format "hold target round %d: %d paths under %d ps, %d cells slowed, worst hold %.1f ps" \
     $round [llength $paths] $hold_target_ps $count [expr {1e12 * [sta::worst_slack_cmd min]}]]
   if {$count == 0} break
+}
+
+# Cells slowed for hold sit under the guard now, so a second pass of setup
+# swaps takes the other cells of the paths that the slowing made fail.
+if {$slowed > 0} {
+  setup_swaps
+  revert_for_hold
 }
 
 puts "cells swapped: [dict size $original] ($swaps swaps), skipped for hold: $skipped_hold, slowed for hold: $slowed"
