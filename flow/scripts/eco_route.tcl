@@ -22,8 +22,15 @@ source $::env(SET_RC_TCL)
 
 # in the SDC's units (ps)
 set hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 4}]
-set slew_margin_percent 20
 set max_buffer_percent 2
+
+# Run as the second round of the slice's ECO, the repair keeps 10 ps of setup
+# on every path that it delays and aims at the slew limit itself: with a 20%
+# margin it buffered 71 pins where the extracted layout had 9 over the limit,
+# and the rerouted nets took setup from 23 to 64 failing endpoints (thirteenth
+# layout). The second round of swaps then recovers setup on the new wires.
+set slew_margin_percent [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+set setup_margin_ps [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
 
 # Hold cells are LVT and SLVT buffers, as after global routing. With the delay
 # cells free, the repair found no fix on the twelfth slice layout, since each
@@ -54,7 +61,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design -slew_margin $slew_margin_percent -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent $max_buffer_percent -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_percent -verbose
 
 # Unchanged cells are locked, so only new and resized cells move.
 set locked {}
@@ -101,10 +108,12 @@ puts "buffer ECO: $new_cells new cells, $resized resized, [dict size $touched] n
 global_route -end_incremental
 check_placement -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+# A few changed nets route clean within a few rounds. Where the router is
+# stuck, more rounds do not help (66 violations for 60 rounds on the
+# fourteenth slice layout), so it stops at 20 and the nets in the violations
+# are routed again from scratch below.
+set drc_report $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 20]
 # The router can stop at once on a pin that the new cells left without an
 # access point (DRT-1231), on a net that this step did not touch. That net
 # loses its wires too, and the router starts again.
@@ -117,6 +126,7 @@ proc find_inst_by_route_name {name} {
   return $inst
 }
 for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set route_log [utl::teeStringEnd]
@@ -134,6 +144,42 @@ for {set attempt 1} {1} {incr attempt} {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+
+# nets in routing violations lose their wires and are routed again
+proc violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {[lsearch -exact $nets $name] < 0} { lappend nets $name }
+    }
+  }
+  close $file
+  return $nets
+}
+for {set pass 1} {1} {incr pass} {
+  set nets [violation_nets $drc_report]
+  if {![llength $nets]} break
+  if {$pass > 3} {
+    error "buffer ECO: routing violations left on [llength $nets] nets after $pass passes"
+  }
+  puts "buffer ECO: [llength $nets] nets in routing violations routed again: [join $nets]"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+    if {$net eq "NULL"} { error "buffer ECO: no net $name from the violation report" }
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  file delete $drc_report
+  detailed_route {*}$route_args
 }
 if {![design_is_routed]} {
   error "buffer ECO: nets left unrouted"
