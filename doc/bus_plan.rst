@@ -59,9 +59,12 @@ another. Because both are registered, a freed entry in a slice station can be re
 slice station therefore holds three requests, since a station of two would give a port two requests in three
 cycles.
 
-The stations are placed by regions. Each host port and its port station stand in a 90 um box under the port's pins
-in the upper strip, and each slice's four stations, its arbiter and its link in the lower 64 rows of the strip,
-across the slice's own width. The registers table in the figures gives where every group ended up.
+The stations are placed by regions. Each host port stands in a 90 um box under the port's pins in the upper strip,
+and so does its port station, except that no part of a station's box may lie more than 760 um from the centre of
+either end slice. That moves the stations of ports 0 and 3 about 170 um towards the middle, so their hops to the far
+end slice are about 820 um at most instead of about 950 um, and their host ports reach them over a register hop of
+about 170 um. Each slice's four stations, its arbiter and its link stand in the lower 64 rows of the strip, across
+the slice's own width. The registers table in the figures gives where every group ended up.
 
 Why two stations, and what the bound leaves
 -------------------------------------------

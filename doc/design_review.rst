@@ -14,7 +14,9 @@ R4-1 and R4-2 said it could, and was withdrawn, which returns the clock plan to 
 A fifth reading of the same kind covered the top's reworked power grid, the delay of each host port's ungated
 registers to its gated ones in the top's tree, and the slice's write-bus input minimum from a second flat reading
 (R5-1 to R5-4). It worked the grid's pitches and the IR shares through and found them sound, and left the grid's
-DRC open, since the top had not been routed with it then.
+DRC open, since the top had not been routed with it then. A sixth reading of the same kind covered the move of the
+end host ports' stations towards the middle of the row and a 200 um limit on the top's repeater spacing (R6-1 to
+R6-3).
 
 The budgets that were recomputed and held are the 10-cycle latency against the bound of 11, the SRAM stages, the
 code and entry widths, the 256-cycle table clear, the slice outline and halos, pin density on every edge, the
@@ -289,3 +291,30 @@ marks one that does not exist yet.
        the longest hop (about 950 um, port 3 to slice 0) from the slice as built. The change note given to the
        reader left that out.
      - specification, Floorplan section (Top)
+   * - R6-1
+     - With the station 127 um from its host port, the host port's registered ready would fall one cycle late if
+       it followed the station's registered full flag: the input register and a two-entry station hold three
+       requests, and a fourth is taken while every port sends to one channel.
+     - serious
+     - None needed in the design: the host port's ready follows the station's next-state full flag
+       (``full_next``), so the fourth request is never taken; the change note had given the registered flag.
+       That flag comes from the slice station's registered ready, so its path from slice 7's station to host port
+       0's ready register stays about 890 um long, as before the move, and the top's setup check at SS covers
+       it.
+     - bench ``one_bank`` run (every port on one channel, one verdict for every request); the top's setup at SS
+   * - R6-2
+     - A 200 um limit does not bound the routed slew by itself: the worst routed net drove 300 um from a BUFx3 at
+       987.6 ps, and the same driver on 200 um of that wire would still be over 320 ps.
+     - serious
+     - The limit makes the slew repair see each segment on its own, and the repair sizes the segment's driver
+       on global-route parasitics, which for that net's layers come to about 0.75 times the extracted resistance and 0.85
+       times its capacitance. The repair also runs again after the timing repair, which had removed and moved
+       buffers behind it. The routed top's slew at SS shows whether this is enough.
+     - sign-off slew check of the top's next routed layout
+   * - R6-3
+     - The reach was measured to the centre of the station's 90 um region, so a station register at the region's
+       near edge would still stand 805 to 845 um from the far slice's station, and the hop could miss again.
+     - moderate
+     - The whole region now lies within 760 um of the far end slice's centre (port 0's station at 262.2 to
+       352.2 um, port 3's at 736.6 to 826.6 um), clear of the neighbouring host ports' regions.
+     - the top's placement regions (``regions.tcl`` log); the top's setup at SS on the hop

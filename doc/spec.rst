@@ -74,7 +74,7 @@ with no contention, counted from the edge at which its host port takes it.
 Edge Level Loaded at this edge                Work in the cycle before
 ==== ===== ================================== ===============================================================
 1    top   host port input register           none, the request comes straight from the pins
-2    top   port station beside the host port  channel decode, range check, host mask check
+2    top   port station near the host port    channel decode, range check, host mask check
 3    top   slice station beside the slice     one hop along the row, up to about 950 um
 4    slice slice input register               the top's round-robin 4:1 arbiter over the slice's stations
 5    slice block SRAM address, window match   bank select, compare with every window entry in the request's set
@@ -181,7 +181,7 @@ Top units
 Unit                    Module                      Contents
 ======================= =========================== ==================================================================
 host port (4)           ``acu_host_port``           input register, decode, host mask check, reject counter, ready
-port station (4)        ``acu_port_station``        2-entry skid station beside the host port, drives the port's bus
+port station (4)        ``acu_port_station``        2-entry skid station near the host port, drives the port's bus
                                                     along the row
 slice station (32)      ``acu_bus_station``         3-entry queue for each port and slice beside the slice, registered
                                                     ready back to the port station
@@ -297,8 +297,12 @@ port buffers (18,432 on the feedthrough) and each slice about 2,600.
 
 Inside the strip, the lower 64 rows (17.3 um) above each slice hold that slice's four stations, its arbiter and
 its link, across the slice's width, so the ready loop through the arbiter stays within about 65 um of the slice's
-request pins. The upper rows hold each host port and its port station in a 90 um box under the port's pins, and
-the sequencer, collector and register port take the space that is left. Placement regions put the registers
+request pins. The upper rows hold each host port in a 90 um box under the port's pins, and the sequencer,
+collector and register port take the space that is left. Each port station has a box of the same size, under its
+port's pins where every part of the box lies within 760 um of both end slices' centres, and otherwise moved
+towards the middle of the row until it does. Ports 1 and 2 keep their stations under their pins. The stations of
+ports 0 and 3 stand about 170 um further in (262 to 352 um and 737 to 827 um from the west edge), so the wire
+from those host ports to their stations is a register hop of its own. Placement regions put the registers
 there, and the gates follow them. A gap of 20 rows between the two holds those gates and the clock trunk. The
 long hop of every request is then the one between the port station and the slice station, as the bus table below
 has it.
@@ -306,7 +310,7 @@ has it.
 ==================================== =============================== ============================== ========
 Bus                                  Longest route                   Stations                       Layers
 ==================================== =============================== ============================== ========
-request (4 x 101 bits)               about 950 um, port 3 to slice 0 2 on every route               M4, M6
+request (4 x 101 bits)               about 820 um, port 0 to slice 7 2 on every route               M4, M6
 update broadcast (41 bits)           about 900 um                    as needed, latency free        M4, M6
 response (8 x 41 bits)               about 900 um                    as needed                      M4, M6
 verdict (8 x 103 bits)               about 4 um                      none                           M3, M5
