@@ -90,6 +90,12 @@ slice, 13th, delay cells free   global route   -20.6     n/a        -45.9     0 
 slice, 13th, buffers only       global route   -31.2     n/a        -5.9      0        n/a             n/a        ``acu_slice_layout13.rst``
 slice, 13th, 38 min route       routed         n/a       n/a        n/a       0        0 (round 9)     8,049      ``acu_slice_layout13.rst``
 slice, 13th, ECO (Vt swaps)     ECO readout    -18.3     -223       -5.5      0        0               8,049      ``acu_slice_layout13.rst``
+slice, 14th, hold buffers tree  global route   n/a       n/a        n/a       >0 (17)  n/a             n/a        ``acu_slice_layout14.rst``
+slice, 14th, inputs last        global route   -28.6     n/a        -13.2     0        n/a             7,953      ``acu_slice_layout14.rst``
+slice, 14th, 35 min route       routed         n/a       n/a        n/a       0        0 (round 4)     8,080      ``acu_slice_layout14.rst``
+slice, 14th, ECO round 1        ECO readout    -5.1      -15.0      -8.4      0        0               8,080      ``acu_slice_layout14.rst``
+slice, 14th, ECO round 2        ECO readout    -2.9      -4.3       -6.7      0        0               8,080      ``acu_slice_layout14.rst``
+slice, 14th, buffer ECO         ECO route      n/a       n/a        n/a       0        66 (stopped)    n/a        ``acu_slice_layout14.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").
