@@ -68,7 +68,12 @@ Bit 210 of the first round, for example, read -2.1 ps of setup and +6.6 ps of ho
 -7.6 ps. The second round of swaps (``ECO_SOURCE=self``, hold guard 3 ps, cells slowed on paths under 2 ps of hold
 where setup has 20 ps of room) moved a few of them across, and slowed the capturing flop of bit 167 to RVT, which
 turned its hold miss into a setup miss. With a room of 10 ps the same round read setup -14.2 ps on 26 endpoints and
-hold -1.5 ps on 7.
+hold -1.5 ps on 7. A variant that slows one cell at a time from the endpoint back and keeps a swap only where 3 ps
+of setup stay read setup -12.7 ps on 2 endpoints and hold -5.0 ps on 19: the ECO session holds both corners and
+picks one reference register for both, so on these paths it reads setup a few ps better than the session of one
+corner, and the room it keeps is not there in the readout. That variant was not kept. Closing this window needs an
+ECO that times setup and hold each in a session of its own corner, or hold cells placed and routed where the
+setup allows them.
 
 Buffer ECO
 ----------
