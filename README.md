@@ -17,15 +17,16 @@ south edge. `runs/acu_slice_route.png` shows a routed slice.
 second layout, built by an earlier flow with a scripted ECO that swaps threshold-voltage flavors only, ended its
 full sign-off run with **SIGNOFF PASS acu_slice** (`runs/acu_slice_signoff.rst`, `runs/acu_slice_eco.rst`).
 
-The current slice flow builds the thirteenth layout (`runs/acu_slice_layout13.rst`). Its repair after global
-routing uses buffers only, because the kit's delay cells cost about 2.5 times more setup at SS than the hold they
-give at FF, and its write-bus and update inputs take new minimums from a second flat reading. Its feedthrough inputs
-now meet setup and hold. After its ECO it misses setup at SS by 18.3 ps on 23 endpoints (the request stage's accept
-path), hold at FF by 5.5 ps on 5 window registers and the slew limit on 9 pins, and its full sign-off run passes
-every other check (DRC, LVS, clocks, IR, equivalence, gate-level simulation, bench, mutants), so `make signoff` from
-this commit would not sign the slice off. A buffer ECO with incremental routing (`make slice-eco-buffers`,
-`make top-eco-buffers`) took the slew pins to 1 and the hold misses to 1 on a copy of that layout, but its rerouted
-nets cost setup (64 endpoints), so it is not yet part of the sign-off sequence.
+The current slice flow builds the fourteenth layout (`runs/acu_slice_layout14.rst`). Its RTL now selects on
+`req_valid` last in every register that the request input steers, so the accept path, which missed by 18.3 ps on
+the thirteenth layout, meets. After two rounds of threshold-voltage swaps the sign-off command's slack and
+electrical checks give setup -2.9 ps at SS on 2 endpoints, hold -6.7 ps at FF on 34 endpoints and 2 pins over the
+slew limit (324.0 ps), all on read-return feedthrough inputs, whose hold cells leave a window of a few ps between
+setup at SS and hold at FF. So `make signoff` from this commit would not sign the slice off. Its full sign-off run
+(DRC, LVS, IR, equivalence) has not been made; the thirteenth layout, built by the same flow before the RTL change,
+passed all of those. A buffer ECO with incremental routing (`make slice-eco-buffers`, `make top-eco-buffers`) is
+not part of the sign-off sequence: on the thirteenth layout its rerouted nets cost setup, and on the fourteenth its
+route kept 66 violations around the new buffers.
 
 The top was routed on the twelfth slice layout's views with its rebalanced tree and reworked grid
 (`runs/acu_top_route4.rst`). The sign-off command's checks on it give a static drop of 1.03% on VDD and 1.09% on
@@ -38,26 +39,29 @@ miss stands in `signoff/pending`, and the hand-off views (`make handoff`) come f
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 Since the freeze, five register arrays are declared packed (no change of logic), because the RTL comparison of
 the slice's first sign-off run found that synthesis had turned them into memories and renamed their flops
-(`runs/acu_slice_signoff.rst`).
+(`runs/acu_slice_signoff.rst`). Commit `522ec07` restructures the slice's request stage, verdict queue and window
+so that `req_valid` selects last between next values made from the other inputs (setup misses of the thirteenth
+layout); an equivalence check proved the new slice RTL equal to the old one, and the bench, coverage and mutant
+checks pass on it (`runs/acu_slice_layout14.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet). Thirteenth layout (current flow) after its ECO: -18.3 ps on 23 endpoints, no feedthrough input among them | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout13.rst` |
-| Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Thirteenth layout: -5.5 ps at FF on 5 window registers | sign-off runs of the ECO layouts |
+| Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet). Fourteenth layout (current flow, commit `8bd8a86`) after its ECO: -2.9 ps on 2 endpoints, both read-return inputs (thirteenth: -18.3 ps on 23) | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout14.rst` |
+| Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Fourteenth layout: -6.7 ps at FF on 34 read-return inputs, met at SS (thirteenth: -5.5 ps on 5) | sign-off runs of the ECO layouts |
 | Main clock at SS, top | 1.0 GHz | fourth clock-trial layout on the twelfth slice layout's views, ECO: setup -43.9 ps at SS on 43 endpoints (request hop from port 0 into slice 7), met at TT and FF, hold met in both modes; flat with the twelfth slice layout -44.0 ps at SS, every feedthrough path met | sign-off command (slack) on that layout and `make checks-flat`, `runs/acu_top_route4.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
-| Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed | second layout, slice flow synthesis and placement |
+| Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed; 22,879 synthesized from the current RTL | second layout, slice flow synthesis and placement; fourteenth layout's synthesis |
 | Top cells | about 22,000 planned, corrected to 29,000 | 29,327 synthesized from the current RTL (27,140 logic cells), slices as black boxes | top flow synthesis |
-| Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% routed in the tenth to thirteenth (the thirteenth 55% after the tree, 8,049 um2 routed) | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst`, `runs/acu_slice_layout10.rst` and `runs/acu_slice_layout13.rst` |
+| Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% to 60% routed in the tenth to fourteenth (the thirteenth 55% after the tree, 8,049 um2 routed; the fourteenth 8,080 um2) | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst`, `runs/acu_slice_layout10.rst`, `runs/acu_slice_layout13.rst` and `runs/acu_slice_layout14.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
 | Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,870 to 1,871 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the converged top route's netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists |
 | SLVT share | at most 32% | slice 10.8%, top's own cells 8.0%, top with eight slices 10.2% | `make checks-vt` on the final databases (top ECO layout) |
 | Static IR drop | 1.5% per level | slice 1.00% on the second layout, 1.04% (VDD) and 1.11% (VSS) on the thirteenth; top 1.03% and 1.09% on the fourth clock-trial layout with the reworked grid (2.98% and 3.00% on the old grid); both levels added up, every slice rail within 3% (worst 1.11% on VSS; the top adds 0.02% or less at the slice pins, where a probe of the old layout read 0.34%) (estimates: SRAM power as the limits state) | sign-off IR checks of those layouts (`runs/acu_slice_layout13.rst`, `runs/acu_top_route4.rst`); `make checks-ir` on the two |
-| Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.1% branches | sign-off coverage check on the bench of this landing |
+| Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.2% branches | sign-off coverage check on the bench of this landing |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
 
 Figures on the SRAM paths rest on the kit's typical-only SRAM model and are estimates.
