@@ -96,6 +96,10 @@ slice, 14th, 35 min route       routed         n/a       n/a        n/a       0 
 slice, 14th, ECO round 1        ECO readout    -5.1      -15.0      -8.4      0        0               8,080      ``acu_slice_layout14.rst``
 slice, 14th, ECO round 2        ECO readout    -2.9      -4.3       -6.7      0        0               8,080      ``acu_slice_layout14.rst``
 slice, 14th, buffer ECO         ECO route      n/a       n/a        n/a       0        66 (stopped)    n/a        ``acu_slice_layout14.rst``
+top, stations in, density 0.60  global place   n/a       n/a        n/a       n/a      n/a             n/a        ``acu_top_route5.rst``
+top, stations in, density 0.58  global route   +0.6      n/a        +10.0 (m) 0        n/a             see record ``acu_top_route5.rst``
+top, stations in, routed        routed         -114.6    -18,410    +4.4      0        0 (round 40)    see record ``acu_top_route5.rst``
+top, stations in, flat, 14th    flat timing    -114.7    -18,383    -1.1      n/a      n/a             n/a        ``acu_top_route5.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

@@ -29,12 +29,15 @@ not part of the sign-off sequence: on the thirteenth layout its rerouted nets co
 route kept 66 violations around the new buffers.
 
 The top was routed on the twelfth slice layout's views with its rebalanced tree and reworked grid
-(`runs/acu_top_route4.rst`). The sign-off command's checks on it give a static drop of 1.03% on VDD and 1.09% on
-VSS (was 2.98% and 3.00%), hold met in both modes, setup -43.9 ps at SS on 43 endpoints (all on the request hop
-from port 0 into slice 7) and 100 slew pins on unbuffered request-bus wires. Its clock checks did not finish. Flat
-timing of that top with the twelfth slice layout meets every feedthrough register path in all eight slices in the
-functional mode, and misses setup on the same request hop (-44.0 ps) and hold on one update input (-0.5 ps). Every
-miss stands in `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
+(`runs/acu_top_route4.rst`): static drop 1.03% on VDD and 1.09% on VSS, hold met in both modes, setup -43.9 ps at SS
+on 43 endpoints (the request hop from port 0 into slice 7) and 100 slew pins, by the sign-off command's checks. The
+flow at this commit moves the end ports' stations towards the middle and caps the repeater spacing
+(`runs/acu_top_route5.rst`). Routed on the thirteenth slice layout's views and read with the fourteenth's, that top
+has 15 slew pins at SS instead of 100, but its request hop misses by 114.6 ps at SS (525 endpoints), since the
+routed hop came out about 115 ps slower than global routing had estimated. Flat timing of that top with the
+fourteenth slice layout misses the same hop and, by 1.1 ps, hold on slice 2's read-return inputs; every other
+feedthrough register path meets. Its ECO and sign-off checks have not been run. Every miss stands in
+`signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
 Since the freeze, five register arrays are declared packed (no change of logic), because the RTL comparison of
@@ -50,7 +53,7 @@ checks pass on it (`runs/acu_slice_layout14.rst`).
 |---|---|---|---|
 | Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet). Fourteenth layout (current flow, commit `8bd8a86`) after its ECO: -2.9 ps on 2 endpoints, both read-return inputs (thirteenth: -18.3 ps on 23) | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout14.rst` |
 | Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Fourteenth layout: -6.7 ps at FF on 34 read-return inputs, met at SS (thirteenth: -5.5 ps on 5) | sign-off runs of the ECO layouts |
-| Main clock at SS, top | 1.0 GHz | fourth clock-trial layout on the twelfth slice layout's views, ECO: setup -43.9 ps at SS on 43 endpoints (request hop from port 0 into slice 7), met at TT and FF, hold met in both modes; flat with the twelfth slice layout -44.0 ps at SS, every feedthrough path met | sign-off command (slack) on that layout and `make checks-flat`, `runs/acu_top_route4.rst` |
+| Main clock at SS, top | 1.0 GHz | fourth clock-trial layout on the twelfth slice layout's views, ECO: setup -43.9 ps at SS on 43 endpoints (request hop from port 0 into slice 7), met at TT and FF, hold met in both modes; flat with the twelfth slice layout -44.0 ps at SS, every feedthrough path met. Current flow (commit `6a16da6`), routed, no ECO: -114.6 ps at SS on 525 endpoints (same hop), hold met; flat with the fourteenth slice layout -114.7 ps at SS, hold -1.1 ps at FF on slice 2's read-return inputs | sign-off command (slack) on that layout and `make checks-flat`, `runs/acu_top_route4.rst`; the flow's readout and `make checks-flat`, `runs/acu_top_route5.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed; 22,879 synthesized from the current RTL | second layout, slice flow synthesis and placement; fourteenth layout's synthesis |
