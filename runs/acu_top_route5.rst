@@ -70,17 +70,32 @@ fourth clock trial, ECO      -43.9 ps, 43 endpoints            +6.5 ps          
 ============================ ================================= ================================ ==========
 
 The slew repair worked: 15 pins over the limit at SS instead of 100. The hop did not: its worst endpoint is again
-a slot register of slice 7's station for port 0 (``slot_q[32]``, -114.6 ps), and the detailed route took about 115
-ps from the +0.6 ps that global routing had read on it, against about 45 ps on the fourth clock trial. So the
-station's move is worth less than the gap between the global route's parasitics and the extracted ones on these
-wires, which has grown with the shorter repeater spacing. Every feedthrough register path in all eight slices meets
+a slot register of slice 7's station for port 0 (``slot_q[32]``, -114.6 ps), and the routed layout reads about 115
+ps below the +0.6 ps that global routing had read on it, against about 45 ps on the fourth clock trial. Every feedthrough register path in all eight slices meets
 setup flat (at least 52.6 ps at SS) and hold except the read-return inputs of slice 2 (-1.1 ps at FF), which miss
 in the slice alone as well. The shift sessions were not run on this pair, and neither were the ECO nor the sign-off
 command's checks.
 
+The worst path, read in full in a session of its own at SS, shows most of the cause::
+
+     1    1.6   33.0   65.3  793.2 v g_port[0].u_port_station.bus_data[32]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     2    4.8   99.8  154.6  947.8 v hold42291/Y (HB4xp67_ASAP7_75t_R)
+     3   14.1   81.0   58.7 1006.5 ^ _36143_/Y (INVx4_ASAP7_75t_R)
+     ...
+     4   41.5  189.3  130.2 1422.9 ^ place35159/Y (BUFx3_ASAP7_75t_L)
+     1    4.5   31.5  120.9 1543.8 ^ place35158/Y (BUFx3_ASAP7_75t_L)
+     6   35.0  232.2   94.2 1638.0 ^ place35157/Y (BUFx2_ASAP7_75t_L)
+               269.7   51.1 1689.1 ^ g_slice[7].g_station[0].u_station.g_slot[0].slot_q[32]$_DFF_P_/D
+
+A hold cell (``HB4xp67`` in RVT, 154.6 ps at SS) sits on the bus register's output, ahead of the split between the
+long hop and a near load whose hold it was put in for, so the whole hop pays for it. The top's hold repair after the
+tree may use the delay cells in every flavor, where the slice's bars RVT hold cells and, after global routing, every
+delay cell. The last repeaters are also weak (``BUFx3`` and ``BUFx2`` with 189 to 232 ps of slew on their loads).
+
 Next
 ----
 
-The hop's routed delay has to be read net by net against its global-route estimate (layers, detours, the
-repeaters' placement) before the next top run. The request hops may need non-default wide wires on M6 and M7, since a third
+The top's hold repair should keep its cells off shared bus drivers (hold cells at the near loads' pins, RVT and
+delay cells barred as in the slice), and the hop's routed delay has to be read against its global-route estimate
+(layers, detours, the repeaters' placement) before the next top run. The request hops may need non-default wide wires on M6 and M7, since a third
 register on the route is not open to them: the latency bound leaves at most two stations on the longest bus.

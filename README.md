@@ -33,8 +33,8 @@ The top was routed on the twelfth slice layout's views with its rebalanced tree 
 on 43 endpoints (the request hop from port 0 into slice 7) and 100 slew pins, by the sign-off command's checks. The
 flow at this commit moves the end ports' stations towards the middle and caps the repeater spacing
 (`runs/acu_top_route5.rst`). Routed on the thirteenth slice layout's views and read with the fourteenth's, that top
-has 15 slew pins at SS instead of 100, but its request hop misses by 114.6 ps at SS (525 endpoints), since the
-routed hop came out about 115 ps slower than global routing had estimated. Flat timing of that top with the
+has 15 slew pins at SS instead of 100, but its request hop misses by 114.6 ps at SS (525 endpoints): a hold cell
+of 154.6 ps at SS sits on the port station's bus register output, ahead of the split to a near load. Flat timing of that top with the
 fourteenth slice layout misses the same hop and, by 1.1 ps, hold on slice 2's read-return inputs; every other
 feedthrough register path meets. Its ECO and sign-off checks have not been run. Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
