@@ -309,8 +309,9 @@ marks one that does not exist yet.
      - The limit makes the slew repair see each segment on its own, and the repair sizes the segment's driver
        on global-route parasitics, which for that net's layers come to about 0.75 times the extracted resistance and 0.85
        times its capacitance. The repair also runs again after the timing repair, which had removed and moved
-       buffers behind it. The routed top's slew at SS shows whether this is enough.
-     - sign-off slew check of the top's next routed layout
+       buffers behind it. On the next routed top the readout gave 15 pins over the limit at SS instead of 100, so
+       the change is not yet enough either.
+     - the flow's readout of the top's fifth layout (``acu_top_route5.rst``); the sign-off slew check, not yet run
    * - R6-3
      - The reach was measured to the centre of the station's 90 um region, so a station register at the region's
        near edge would still stand 805 to 845 um from the far slice's station, and the hop could miss again.
