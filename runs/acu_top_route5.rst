@@ -95,7 +95,7 @@ delay cell. The last repeaters are also weak (``BUFx3`` and ``BUFx2`` with 189 t
 Next
 ----
 
-The top's hold repair should keep its cells off shared bus drivers (hold cells at the near loads' pins, RVT and
+The top's hold repair should keep its cells off bus drivers with far loads (hold cells at the near loads' pins, RVT and
 delay cells barred as in the slice), and the hop's routed delay has to be read against its global-route estimate
 (layers, detours, the repeaters' placement) before the next top run. The request hops may need non-default wide wires on M6 and M7, since a third
 register on the route is not open to them: the latency bound leaves at most two stations on the longest bus.
