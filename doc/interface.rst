@@ -108,8 +108,8 @@ Permission check
 ~~~~~~~~~~~~~~~~
 
 Each block has an entry with a 16-bit read bitmap, a 16-bit write bitmap, an 8-bit shared-tag index, a 2-bit state
-(0 none, 1 private, 2 shared) and a 14-bit generation. Each of the 256 shared tags of a slice has a 2-bit mode per
-host (0 none, 1 read-only, 2 coherent) and a valid bit. For a request of host h:
+(0 none, 1 private, 2 shared) and a 14-bit generation, which wraps from 16,383 to 0. Each of the 256 shared tags of
+a slice has a 2-bit mode per host (0 none, 1 read-only, 2 coherent) and a valid bit. For a request of host h:
 
 - state none (or the unused state 3) gives no block;
 - a read needs bit h of the read bitmap, and a write bit h of the write bitmap, else no block;
@@ -124,21 +124,24 @@ Violation counters
 
 Each slice has a 32-bit counter for each host ID that counts the violating verdicts of that host on the channel,
 range rejects included. A host mask reject is counted instead in a 32-bit counter of the host port that took it,
-because the host ID of such a request is not trusted. Counters start at zero after the main reset, stop at
-``0xFFFFFFFF`` and are read by READ_COUNTER without being cleared.
+because the host ID of such a request is not trusted. A request that waits at its host port while the port's
+mask changes takes its cause and its count from the same mask, so every violating verdict is counted exactly
+once. Counters start at zero after the main reset, stop at ``0xFFFFFFFF`` and are read by READ_COUNTER without
+being cleared.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The latency of a request is the number of ``clk`` cycles from the edge that takes it at the host port to the first
-edge at which its verdict is seen valid at the ``mc`` port. With no other request for the same slice, no verdict
-backpressure and no update at work, it is 10 cycles. The bound is 11.
+edge at which its verdict is seen valid at the ``mc`` port. With no other request for the same slice, no earlier
+request of its host port still waiting in the top, no verdict backpressure and no update at work, it is 10 cycles.
+The bound is 11.
 
 Each host port takes one request every cycle and each slice one every cycle, so four ports with requests for four
 different channels run at four requests a cycle for as long as the memory controllers take the verdicts. An update
-enters a slice's pipeline in a cycle that no request uses. When requests fill every cycle, an update waits at most 16
-cycles and then takes one cycle from them, and its write to the table takes at most one more. So in the worst case
-each update costs a fully loaded slice two request cycles.
+enters a slice's pipeline in a cycle that no request uses. When requests fill every cycle, the oldest waiting update
+waits at most 16 cycles and then takes one cycle from them, and its write to the table takes at most one more.
+Updates enter in arrival order. So in the worst case each update costs a fully loaded slice two request cycles.
 
 Data-path feedthrough
 ---------------------
@@ -224,8 +227,11 @@ and with source 1 the host mask reject counter of port ARG_BLOCK[2:0].
 INJECT damages one stored entry for test. ARG_FLIP holds bit position A (5:0), bit position B (13:8), double (16)
 and table (17). With table 0 it rewrites block ARG_BLOCK with its code word's bit A inverted, and also bit B if
 double is 1 (B must then differ from A). With table 1 it rewrites tag ARG_HOST[15:8] of channel ARG_BLOCK[2:0] with
-bit A of its 34-bit word inverted, which gives a parity error. The entry's contents are otherwise unchanged. A
-single inverted bit of a block entry is corrected on every read, and two give an uncorrectable entry.
+bit A of its 34-bit word inverted, which gives a parity error. The entry's contents are otherwise unchanged. INJECT
+starts from the corrected entry and writes its fresh code word with the chosen bits inverted, so an earlier
+injection's damage is replaced. On an uncorrectable block entry, or a tag entry with a parity error, it writes no
+access and the result is ECC error. A single inverted bit of a block entry is corrected on every read, and two give
+an uncorrectable entry.
 
 SET_HOST_MASK sets the host mask of a port.
 
@@ -234,17 +240,19 @@ status (25:24: 0 clean, 1 one bit corrected, 2 uncorrectable).
 
 A command is done when every update that it sent has been acknowledged. An ADD_EXTENT or RELEASE_EXTENT of n blocks
 sends n updates, one a cycle at most, and SET_TAG_MODE sends eight. An update that finds its block entry
-uncorrectable, or its tag entry with a parity error, writes the entry as no access (for a tag, invalid with every
-mode none), leaves the rest of the command to go on, and makes the result ECC error.
+uncorrectable, or its tag entry with a parity error, writes the entry as no access (every field 0, the generation
+included, and for a tag, invalid with every mode none), leaves the rest of the command to go on, and makes the
+result ECC error.
 
 Ordering
 --------
 
-A slice keeps one order of the requests and updates that it takes. Every request taken after an update is checked
-against the update's new value, and every request taken before it against the old value. A release, and a
-SET_TAG_MODE that lowers a mode (coherent to read-only or none, read-only to none), is acknowledged only when no
-request checked against the old value is left in the slice, so the release's done means that every such verdict
-has left on its ``mc`` port.
+A slice keeps one order of the requests and updates that it takes. At the slice, an update takes its place in this
+order in the cycle in which it enters the pipeline, not at the edge that samples ``upd_valid``. Every request taken
+after an update is checked against the update's new value, and every request taken before it against the old value.
+A release, and a SET_TAG_MODE that lowers a mode (coherent to read-only or none, read-only to none), is acknowledged
+only when no request checked against the old value is left in the slice, so the release's done means that every such
+verdict has left on its ``mc`` port.
 
 Where requests and commands can meet, the outcome is:
 
@@ -255,15 +263,16 @@ two host ports send to one channel together     both are served, round robin; th
 one port, several requests to one channel       verdicts in the order the port took them
 one port, requests to several channels          each channel keeps the port's order; across channels order is free
 request and extent command on one block         a request taken at the host port after the command is done sees the
-                                                new entry; one taken while the command runs sees the old or the new
-                                                one, and the order is free
+                                                new entry; one taken before the command is done sees the old or the
+                                                new one, and the order is free
 request and SET_TAG_MODE on one tag             as for a block
 request and SET_HOST_MASK on one port           as for a block
 two updates on one block or tag                 applied in command order; the second starts from the first's value
 command while the tables clear after reset      rejected (main ready is 0)
 COMMAND write while busy                        ignored; the running command goes on
 READ_COUNTER while violations of that host      the value counts every violation whose verdict left before the
-are still in flight                             command was written, and may count those in flight
+are still in flight                             command was written, and may count those in flight then and those
+                                                taken at a host port before the write is acknowledged
 READ_ENTRY and an update on one block           sees every update of an earlier command
 =============================================== ===================================================================
 
@@ -280,10 +289,10 @@ Main reset alone. Every request, verdict and update in flight is discarded, the 
 values and the counters to zero. The host ports hold ``ready`` at 0 and the verdict ports ``valid`` at 0 from the
 pin's fall. After the reset ends, every slice clears its block and tag tables to no access (256 cycles), and the
 host ports raise ``ready`` once all eight are clear, about 260 cycles after the reset ends. STATUS main ready is 0
-from the reset until then, as seen through a synchronizer three ``mgmt_clk`` cycles long. A command that was
-running ends with done 1 and result aborted. So does a command written in the few ``mgmt_clk`` cycles after
-the main reset begins, while STATUS still shows main ready 1: it is never carried out. The register port goes on
-answering throughout.
+from the reset until then, as seen through a synchronizer three ``mgmt_clk`` cycles long. A command that was running
+ends with done 1 and result aborted. So does a command whose COMMAND write is acknowledged within six ``mgmt_clk``
+cycles of the fall of ``rst_n``, while STATUS still shows main ready 1: it is never carried out. The register port
+goes on answering throughout.
 
 Management reset alone. The register port's registers return to 0 and ``reg_ack`` stays 0. Host traffic goes on.
 A command that was running stops sending updates, and the main domain waits for the acknowledges of every update
@@ -354,7 +363,7 @@ Operations 0 to 5 each take one window entry, so the top sends them only against
 after the main reset, and each slice returns its window depth in credits when its clear ends. Operations 6 and 7
 take no entry and no credit, and the top has at most one of them outstanding.
 
-Response (``rsp_data``): acknowledges (4:0, the number of window entries freed since the last response), counter
-valid (5), counter or entry summary (37:6) and error (38, at least one of these acknowledges found an
+Response (``rsp_data``): acknowledges (4:0, the number of window entries freed since the last response), read
+valid (5, a counter or an entry summary in 37:6) and error (38, at least one of these acknowledges found an
 uncorrectable entry). The slice raises ``rsp_valid`` while it has acknowledges not yet sent or a read result, and
 counts acknowledges that arrive while a response waits into the next one, so none is lost.

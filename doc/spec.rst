@@ -128,11 +128,11 @@ A window entry holds the target table (block or tag), the index, the new value, 
 requests still in the slice.
 
 An update enters the lookup pipeline in an input slot that no request uses. It reads the entry like a request,
-computes the new value from the corrected entry in the cycle after edge 7, and writes it back with a fresh code in
-a later cycle in which no request reads that bank. An update that has waited 16 cycles for a free slot or a free
-bank cycle takes one, so a slice under a full request stream loses at most two request cycles per update. The
-update engine never writes a value computed from an uncorrectable entry. It writes such an entry as "no access"
-with a fresh code and flags an error in its acknowledge.
+computes the new value from the corrected entry in the cycle after edge 7, and writes it back with a fresh code in a
+later cycle in which no request reads that bank. The oldest waiting update, once it has waited 16 cycles for a free
+slot or a free bank cycle, takes one, and updates enter in arrival order, so a slice under a full request stream
+loses at most two request cycles per update. The update engine never writes a value computed from an uncorrectable
+entry. It writes such an entry as "no access" with a fresh code and flags an error in its acknowledge.
 
 Ordering in the lookup pipeline
 -------------------------------
