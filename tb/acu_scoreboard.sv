@@ -101,9 +101,20 @@ package acu_scoreboard;
       accepted_count++;
     endfunction
 
+    function void add_mask_option(pending_request request, bit allowed);
+      foreach (request.mask_options[m]) if (request.mask_options[m] == allowed) return;
+      request.mask_options.push_back(allowed);
+    endfunction
+
     // a command that changes state has started: racing requests may see its new values
+    // A request taken before a SET_HOST_MASK can still be held in its host port when the mask changes, so it
+    // may be checked against either mask.
     function void command_started();
-      foreach (in_flight[p, c]) foreach (in_flight[p][c][i]) add_candidates(in_flight[p][c][i], 0, model.version);
+      foreach (in_flight[p, c]) foreach (in_flight[p][c][i]) begin
+        if (model.old_masks.exists(p))
+          add_mask_option(in_flight[p][c][i], model.mask_allows(p, request_host(in_flight[p][c][i].data), 0));
+        add_candidates(in_flight[p][c][i], 0, model.version);
+      end
     endfunction
 
     // a release or downgrade is done: no request checked against its old values may be left

@@ -158,6 +158,8 @@ module acu_tb;
   logic [VRD_BITS-1:0] watch_verdict = '0;
   int watch_latency = 0;
   logic [2:0] expected_cause [logic [REQ_BITS-1:0]];
+  localparam logic [2:0] CAUSE_PENDING = 3'd7;
+  logic [2:0] tracked_cause [logic [REQ_BITS-1:0]];
   int exact_latency_channel = -1;
   longint exact_latency_checked = 0;
 
@@ -322,6 +324,8 @@ module acu_tb;
                           latency));
       end
       if (c == slot_channel && latency >= 0) check_slot();
+      if (tracked_cause.exists(mc_sampled[c][REQ_BITS-1:0]))
+        tracked_cause[mc_sampled[c][REQ_BITS-1:0]] = mc_sampled[c][VRD_CAUSE_LSB +: 3];
       if (expected_cause.exists(mc_sampled[c][REQ_BITS-1:0])) begin
         if (mc_sampled[c][VRD_CAUSE_LSB +: 3] != expected_cause[mc_sampled[c][REQ_BITS-1:0]])
           error($sformatf("mc%0d: %s, expected cause %0d", c, scoreboard.describe(mc_sampled[c]),
@@ -1661,6 +1665,127 @@ module acu_tb;
     check_counters(6);
   endtask
 
+  // one counter through READ_COUNTER
+  task automatic counter_value(bit port_source, int index, int host, output longint value);
+    int result;
+    logic [31:0] word;
+    bit completed;
+    run_command(make_command(CMD_READ_COUNTER, index, 0, port_source ? 32'h40000 : 32'(host), 0), 1, result, word,
+                completed);
+    if (!completed) error("mask_wait: READ_COUNTER did not complete");
+    value = longint'(word);
+  endtask
+
+  // Every port fills up behind its stalled channel, so that its last request waits in the port while the port's
+  // mask changes. The verdict may follow either mask, but the counters must agree with the causes that leave.
+  task automatic mask_wait_round(int round, int hosts [NUM_PORTS], logic [15:0] masks [NUM_PORTS]);
+    int channel [NUM_PORTS];
+    int block [NUM_PORTS];
+    longint held [NUM_PORTS];
+    logic [REQ_BITS-1:0] last_taken [NUM_PORTS];
+    logic [15:0] previous [NUM_PORTS];
+    bit ready_seen [NUM_PORTS];
+    bit commands_done;
+    longint port_start [NUM_PORTS];
+    longint slice_start [NUM_PORTS];
+    longint port_verdicts [NUM_PORTS];
+    longint slice_verdicts [NUM_PORTS];
+    longint value;
+
+    // rights for reads only, so an allowed write is still a violation
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      channel[p] = (2 + 3 * p + round) % NUM_SLICES;
+      block[p] = 8 * (40 + p) + channel[p];
+      grant(block[p], 1, hosts[p], 1, 0);
+    end
+
+    // counters before the round
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      counter_value(1, p, 0, port_start[p]);
+      counter_value(0, channel[p], hosts[p], slice_start[p]);
+      port_verdicts[p] = scoreboard.seen_port_rejects[p];
+      slice_verdicts[p] = scoreboard.seen_slice_violations[channel[p]][hosts[p]];
+    end
+
+    // fill every port
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      mc_stall[channel[p]] = 1;
+      for (int k = 0; k < 24; k++) send(p, make_request(p, hosts[p], chance(50), channel[p], block[p] / 8, 0));
+    end
+    wait_cycles(80);
+    @(negedge clk);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      held[p] = scoreboard.pending_rejects(p);
+      previous[p] = model.host_mask[p];
+      ready_seen[p] = host_ready[p];
+      last_taken[p] = '0;
+      if (scoreboard.in_flight[p][channel[p]].size() != 0)
+        last_taken[p] = scoreboard.in_flight[p][channel[p]][$].data;
+      tracked_cause[last_taken[p]] = CAUSE_PENDING;
+    end
+
+    // new masks while the ports hold
+    commands_done = 0;
+    fork
+      begin
+        for (int p = 0; p < NUM_PORTS; p++) set_host_mask(p, masks[p]);
+        commands_done = 1;
+      end
+    join_none
+    while (!commands_done) begin
+      @(negedge clk);
+      for (int p = 0; p < NUM_PORTS; p++) if (host_ready[p]) ready_seen[p] = 1;
+    end
+    @(negedge clk);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (host_ready[p]) ready_seen[p] = 1;
+      if (ready_seen[p] || scoreboard.pending_rejects(p) != held[p])
+        error($sformatf("mask_wait: host%0d_req_ready rose while the mask changed, so no request waited in the port",
+                        p));
+      if (host_queue[p].size() == 0)
+        error($sformatf("mask_wait: port %0d took every request, so it never filled", p));
+    end
+
+    // release the verdicts, then the counters
+    drain(2000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      $display("mask_wait: round %0d port %0d host %0d to channel %0d, mask %h to %h, %0d requests held, last one %s",
+               round, p, hosts[p], channel[p], previous[p], masks[p], held[p],
+               tracked_cause[last_taken[p]] == CAUSE_PENDING ? "without a verdict" :
+               $sformatf("left with cause %0d", tracked_cause[last_taken[p]]));
+      port_verdicts[p] = scoreboard.seen_port_rejects[p] - port_verdicts[p];
+      slice_verdicts[p] = scoreboard.seen_slice_violations[channel[p]][hosts[p]] - slice_verdicts[p];
+      counter_value(1, p, 0, value);
+      if (value - port_start[p] != port_verdicts[p])
+        error($sformatf("mask_wait: port %0d host mask counter rose by %0d for %0d host mask verdicts", p,
+                        value - port_start[p], port_verdicts[p]));
+      counter_value(0, channel[p], hosts[p], value);
+      if (value - slice_start[p] != slice_verdicts[p])
+        error($sformatf("mask_wait: channel %0d counter of host %0d rose by %0d for %0d violating verdicts", channel[p],
+                        hosts[p], value - slice_start[p], slice_verdicts[p]));
+    end
+    tracked_cause.delete();
+  endtask
+
+  // +test=mask_wait
+  task automatic test_mask_wait();
+    int hosts [NUM_PORTS];
+    logic [15:0] opened [NUM_PORTS];
+    logic [15:0] restored [NUM_PORTS];
+    power_up();
+    traffic_defaults();
+    hosts = '{4, 5, 3, 13};
+    opened = '{16'hFFFF, 16'h0000, 16'h0F08, 16'hD000};
+    restored = '{16'h000F, 16'h00F0, 16'h0F00, 16'hF000};
+
+    // ports 0 and 2 go from rejected to allowed, ports 1 and 3 the other way, then back
+    mask_wait_round(0, hosts, opened);
+    mask_wait_round(1, hosts, restored);
+    $display("mask_wait: %0d host mask verdicts, %0d other violations, %0d allowed", scoreboard.cause_count[4],
+             scoreboard.verdict_count - scoreboard.cause_count[4] - scoreboard.cause_count[0],
+             scoreboard.cause_count[0]);
+  endtask
+
   // +test=reset_main
   task automatic test_reset_main();
     int result;
@@ -2633,7 +2758,7 @@ module acu_tb;
     $display("test %s, seed %0d, clk %0.3f ns, mgmt_clk %0.3f ns", test_name, seed, period_ns, 2.0 * mgmt_half_ns);
     case (test_name)
       "workload", "random", "latency", "ordering", "errors", "rejects", "reset_main", "reset_mgmt", "reset_min",
-      "backpressure", "one_bank", "sweep": test_started = 1;
+      "backpressure", "one_bank", "sweep", "mask_wait": test_started = 1;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2731,6 +2856,14 @@ module acu_tb;
     wait (test_started);
     if (test_name == "sweep") begin
       test_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "mask_wait") begin
+      test_mask_wait();
       finish_run();
     end
   end
