@@ -34,7 +34,6 @@ module acu_host_port
   logic                 valid_next;
   logic [NUM_HOSTS-1:0] mask_q;
   logic [REQ_BITS-1:0]  data_q;
-  logic                 loaded_q;
   logic [3:0]           host_id;
   logic [RANGE_BITS-1:0]  range_bits;
   logic [2:0]           channel;
@@ -108,13 +107,13 @@ module acu_host_port
   end
 
   // host mask reject counter
+  // The count is taken from the cause that the port station takes, because the cause follows the live mask while
+  // the request waits here and a SET_HOST_MASK can land in that wait.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      loaded_q <= 1'b0;
       reject_pulse_q <= 1'b0;
     end else begin
-      loaded_q <= take;
-      reject_pulse_q <= loaded_q & mask_reject;
+      reject_pulse_q <= out_valid & out_taken & mask_reject;
     end
   end
 
