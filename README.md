@@ -45,7 +45,9 @@ the slice's first sign-off run found that synthesis had turned them into memorie
 (`runs/acu_slice_signoff.rst`). Commit `522ec07` restructures the slice's request stage, verdict queue and window
 so that `req_valid` selects last between next values made from the other inputs (setup misses of the thirteenth
 layout); an equivalence check proved the new slice RTL equal to the old one, and the bench, coverage and mutant
-checks pass on it (`runs/acu_slice_layout14.rst`).
+checks pass on it (`runs/acu_slice_layout14.rst`). Commit `5a44c12` makes the host port count a host mask reject
+from the cause that its port station takes, because a bench run that holds requests in their host ports across a
+SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wait`, which fails on the old port).
 
 ## Targets and results
 
