@@ -80,8 +80,7 @@
       "+test=reset_min +seed=9",
       "+test=backpressure +seed=10",
       "+test=one_bank +seed=11",
-      "+test=sweep +seed=12",
-      "+test=mask_wait +seed=13"
+      "+test=sweep +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -969,6 +969,16 @@ module acu_tb;
     wait (host_ready == '1);
   endtask
 
+  // main reset in mid-run, then back to ready
+  task automatic restart_main();
+    bit ok;
+    pulse_main_reset(8, 0.37);
+    wait_cycles(250);
+    wait_main_ready(1000, ok);
+    if (!ok) fail_now("the design never became ready after a main reset");
+    wait (host_ready == '1);
+  endtask
+
   function automatic int queued_total();
     return host_queue[0].size() + host_queue[1].size() + host_queue[2].size() + host_queue[3].size();
   endfunction
@@ -1767,12 +1777,12 @@ module acu_tb;
     tracked_cause.delete();
   endtask
 
-  // +test=mask_wait
+  // part of +test=rejects: requests held in their host port across SET_HOST_MASK
   task automatic test_mask_wait();
     int hosts [NUM_PORTS];
     logic [15:0] opened [NUM_PORTS];
     logic [15:0] restored [NUM_PORTS];
-    power_up();
+    restart_main();
     traffic_defaults();
     hosts = '{4, 5, 3, 13};
     opened = '{16'hFFFF, 16'h0000, 16'h0F08, 16'hD000};
@@ -1781,9 +1791,6 @@ module acu_tb;
     // ports 0 and 2 go from rejected to allowed, ports 1 and 3 the other way, then back
     mask_wait_round(0, hosts, opened);
     mask_wait_round(1, hosts, restored);
-    $display("mask_wait: %0d host mask verdicts, %0d other violations, %0d allowed", scoreboard.cause_count[4],
-             scoreboard.verdict_count - scoreboard.cause_count[4] - scoreboard.cause_count[0],
-             scoreboard.cause_count[0]);
   endtask
 
   // +test=reset_main
@@ -2758,7 +2765,7 @@ module acu_tb;
     $display("test %s, seed %0d, clk %0.3f ns, mgmt_clk %0.3f ns", test_name, seed, period_ns, 2.0 * mgmt_half_ns);
     case (test_name)
       "workload", "random", "latency", "ordering", "errors", "rejects", "reset_main", "reset_mgmt", "reset_min",
-      "backpressure", "one_bank", "sweep", "mask_wait": test_started = 1;
+      "backpressure", "one_bank", "sweep": test_started = 1;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2808,6 +2815,7 @@ module acu_tb;
     wait (test_started);
     if (test_name == "rejects") begin
       test_rejects();
+      test_mask_wait();
       finish_run();
     end
   end
@@ -2856,14 +2864,6 @@ module acu_tb;
     wait (test_started);
     if (test_name == "sweep") begin
       test_sweep();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_started);
-    if (test_name == "mask_wait") begin
-      test_mask_wait();
       finish_run();
     end
   end
