@@ -67,7 +67,7 @@ SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wai
 | SLVT share | at most 32% | slice 10.8%, top's own cells 8.0%, top with eight slices 10.2% | `make checks-vt` on the final databases (top ECO layout) |
 | Static IR drop | 1.5% per level | slice 1.00% on the second layout, 1.04% (VDD) and 1.11% (VSS) on the thirteenth; top 1.03% and 1.09% on the fourth clock-trial layout with the reworked grid (2.98% and 3.00% on the old grid); both levels added up, every slice rail within 3% (worst 1.11% on VSS; the top adds 0.02% or less at the slice pins, where a probe of the old layout read 0.34%) (estimates: SRAM power as the limits state) | sign-off IR checks of those layouts (`runs/acu_slice_layout13.rst`, `runs/acu_top_route4.rst`); `make checks-ir` on the two |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.2% branches | sign-off coverage check on the bench of this landing |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (one of each set aside by the command); slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
 
 Figures on the SRAM paths rest on the kit's typical-only SRAM model and are estimates.
 
@@ -78,8 +78,8 @@ Figures on the SRAM paths rest on the kit's typical-only SRAM model and are esti
 runs the landing checks: the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both
 levels, the slice flow through global placement with its placement and target checks, and `signoff run --early` on
 the placed slice and on the top's synthesized netlist. It needs the tools below on the `PATH`. A whole run from a
-clean checkout took 38 minutes on 15 cores at the last landing, most of it in the bench's Verilator builds, the
-mutant and coverage checks and the top's early run.
+clean checkout took 55 minutes on 15 cores beside a top placement run, most of it in the bench's Verilator builds,
+the mutant and coverage checks and the top's early run.
 
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
 `make model` (the protocol models, outside CI), the flow stages `make slice-place`, `slice-cts`, `slice-final`,
