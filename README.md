@@ -36,7 +36,7 @@ flow at this commit moves the end ports' stations towards the middle and caps th
 has 15 slew pins at SS instead of 100, but its request hop misses by 114.6 ps at SS (525 endpoints): a hold cell
 of 154.6 ps at SS sits on the port station's bus register output, ahead of the split to a near load. Flat timing of that top with the
 fourteenth slice layout misses the same hop and, by 1.1 ps, hold on slice 2's read-return inputs; every other
-feedthrough register path meets. Its ECO and sign-off checks have not been run. Every miss stands in
+feedthrough register path meets. Its ECO and sign-off checks have not been run. After the host port's counting change (commit `5a44c12`) the top was laid out again on the fourteenth slice layout's views (`runs/acu_top_route6.rst`): global route +0.6 ps at SS with hold met and no overflow, detailed route clean in 1 h 54 min; its ECO, readout, sign-off run and flat timing have not been run, so every top figure above is from the fifth layout. Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
@@ -59,7 +59,7 @@ SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wai
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed; 22,879 synthesized from the current RTL | second layout, slice flow synthesis and placement; fourteenth layout's synthesis |
-| Top cells | about 22,000 planned, corrected to 29,000 | 29,327 synthesized from the current RTL (27,140 logic cells), slices as black boxes | top flow synthesis |
+| Top cells | about 22,000 planned, corrected to 29,000 | 29,598 synthesized from the current RTL (27,411 logic cells), slices as black boxes | top flow synthesis (`runs/acu_top_route6.rst`) |
 | Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% to 60% routed in the tenth to fourteenth (the thirteenth 55% after the tree, 8,049 um2 routed; the fourteenth 8,080 um2) | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst`, `runs/acu_slice_layout10.rst`, `runs/acu_slice_layout13.rst` and `runs/acu_slice_layout14.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
