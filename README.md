@@ -24,9 +24,7 @@ electrical checks give setup -2.9 ps at SS on 2 endpoints, hold -6.7 ps at FF on
 slew limit (324.0 ps), all on read-return feedthrough inputs, whose hold cells leave a window of a few ps between
 setup at SS and hold at FF. So `make signoff` from this commit would not sign the slice off. Its full sign-off run
 (DRC, LVS, IR, equivalence) has not been made; the thirteenth layout, built by the same flow before the RTL change,
-passed all of those. A buffer ECO with incremental routing (`make slice-eco-buffers`, `make top-eco-buffers`) is
-not part of the sign-off sequence: on the thirteenth layout its rerouted nets cost setup, and on the fourteenth its
-route kept 66 violations around the new buffers.
+passed all of those.
 
 The top was routed on the twelfth slice layout's views with its rebalanced tree and reworked grid
 (`runs/acu_top_route4.rst`): static drop 1.03% on VDD and 1.09% on VSS, hold met in both modes, setup -43.9 ps at SS
@@ -84,11 +82,16 @@ the mutant and coverage checks and the top's early run.
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
 `make model` (the protocol models, outside CI), the flow stages `make slice-place`, `slice-cts`, `slice-final`,
 `slice-eco` (the scripted ECO on the routed slice, which `slice-final` runs, with a readout of each mode and
-corner), `slice-eco-buffers` (the buffer ECO, not yet in the sign-off sequence), `slice-final-views`, `top-place`,
-`top-cts`, `top-final`, `top-eco` and `top-eco-buffers` (the same on the routed top), the
+corner), `slice-final-views`, `top-place`, `top-cts`, `top-final`, `top-eco` (the same ECO on the routed top), the
 own checks `make checks` (flat timing across both levels, Vt mix, outline and channels, IR drop of both levels added
 up) and `make checks-bad` (each on its bad input), the scan shift runs `make scan-slice`, `scan-top` and `scan-bad`,
 and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and all of these on them.
+
+The buffer ECO (`make slice-eco-buffers` and `make top-eco-buffers`, script `flow/scripts/eco_route.tcl`) stays in
+the tree but outside the build, `make signoff` and CI, because its reroute did not end clean on either level: on the
+thirteenth slice layout its rerouted nets cost setup, and on the fourteenth its route kept 66 violations around the
+new buffers. It was last run at commit `804ad20` on the fourteenth slice layout and at commit `1755981` on the
+fourth top layout, where it was stopped in its route (`runs/acu_slice_layout14.rst`, `runs/acu_top_route4.rst`).
 
 ## Tools
 
