@@ -97,3 +97,9 @@ top-eco-buffers:
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory -C $(TOP_ROOT) top-eco-readout
+
+# top-route-image: PNG of the routed top after its ECO with its signal wires (runs/acu_top_route.png)
+.PHONY: top-route-image
+top-route-image:
+	cd $(TOP_ROOT) && SLICE_ODB=$(TOP_ECO_RESULTS)/6_final.odb SLICE_IMAGE=$(TOP_ROOT)/runs/acu_top_route.png SLICE_IMAGE_ROUTING=1 \
+	  SLICE_IMAGE_PIXELS=2400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit flow/scripts/layout_image.tcl

@@ -171,5 +171,5 @@ The detailed router then converged, at 12 threads, in 46 rounds and 86 minutes (
 against 67,612 / 26,970 / 26,899 / 10,632 / 7,262 / 5,809 for the 134-row strip. Fill, the flow's final report
 and the GDS merge with the slice's ``eco`` GDS followed (``top-final``), and the flow's own static IR analysis
 of the top read 1.62% on its own sources. This is the top's first routed layout with no router violation;
-``runs/acu_top_route.png`` shows it with its signal wires, and ``runs/acu_top_place.png`` the first placement of
-this run. Its sign-off and own checks are in ``acu_top_signoff.rst``.
+``runs/acu_top_place.png`` shows the first placement of this run. (``runs/acu_top_route.png`` showed this layout
+and now shows the sixth, ``acu_top_route6.rst``.) Its sign-off and own checks are in ``acu_top_signoff.rst``.
