@@ -40,15 +40,73 @@ stage's 62 minutes; why the stage took 18 minutes longer than the fifth layout's
 Detailed route
 --------------
 
-At 12 threads the router took 1 h 54 min and 9 rounds (42,567 violations after round 0, 67 after round 5, 18
-after round 7, none at the end), with a peak of 46.5 GB. Fill, the final report and the GDS followed (the report
+At 12 threads the router took 1 h 54 min and ended with no violation, with a peak of 46.5 GB. The router prints
+a round's start only for some rounds, and the rounds of this build were first counted from those lines; the second
+build below gives the true count. Fill, the final report and the GDS followed (the report
 14.7 min), so the routed database and GDS of this commit exist.
+
+Rebuilt, ECO and readout
+------------------------
+
+The build folder was empty at the start of the next run, so the slice and the top were built again from this
+commit with ``make slice-final-views`` and ``make top-final``, followed by ``make top-eco`` and ``make
+checks-flat``. The slice came out as the fourteenth layout once more (setup -2.9 ps at SS on 2 endpoints, hold -6.7
+ps at FF on 34, mean register insertion 286.0 ps at SS and 185.5 ps at FF). The top repeated the figures above
+through global routing: 29,598 own cells, placed -4.1 ps and hold -13.2 ps, 323 hold cells after the tree, global
+route +0.6 ps with 163 hold cells, 284 and then 20 slew pins, no overflow. Stage times were place 15 min, tree 27
+min, global route 42 min, detailed route 57 min and the final report 9 min.
+
+The router's log of this build gives 28 rounds (42,567 violations after round 0, 67 after round 9, 18 after round 12,
+none after round 27) with a peak of 46.5 GB. These are the counts that the first build recorded, so the two routes
+are most likely equal, but the first build's log is gone and the databases were not compared. This build's route
+took half the time.
+
+The threshold-voltage ECO started from -111.1 ps at SS on 363 endpoints (TNS -11.1 ns) with hold met. It swapped
+1,166 cells to a faster flavor in two rounds, slowed 42 cells on paths under 8 ps of hold, and took the top's own
+SLVT share from 2.2% to 3.4%. The ECO session's own closing line printed a worst setup slack of -1,444.5 ps next to
+0 failing endpoints. The readouts below, each in a fresh session, do not show it, so we take it for a stale
+incremental figure after the swaps.
+
+================== ==================== ========================= ===========
+Readout            Setup                Hold                      Slew pins
+================== ==================== ========================= ===========
+func, SS           +5.2 ps              +28.2 ps                  4
+func, FF           +209.2 ps            +7.1 ps                   3
+shift, SS          +807.3 ps            -23.4 ps on 3             4
+shift, FF          +905.4 ps            -37.7 ps on 3,528         3
+flat func, SS      +5.5 ps              +3.4 ps                   n/a
+flat func, FF      +211.5 ps            -3.2 ps on 2 paths        n/a
+flat shift, SS     +693.3 ps            +3.4 ps                   n/a
+flat shift, FF     +855.8 ps            -3.2 ps on 2 paths        n/a
+================== ==================== ========================= ===========
+
+So the request hop from port 0 into slice 7, which missed by 114.6 ps on the fifth layout before any ECO, misses
+by 111.1 ps on this one before its ECO and meets after it, at SS in the readout and in flat timing. The fifth
+layout's ECO was never run. The nearest paths at SS are now the hop from port 3's station into slice 0's (+5.2
+ps), the update broadcast into slice 7's link (+5.3 ps) and the hop from port 1 into slice 7 (+5.7 ps). The flat hold misses are read-return inputs of slices 0 and 1 (-3.2 ps and -1.4 ps),
+which also miss in the slice alone. Every other feedthrough register path in all eight slices meets.
+
+The shift-mode hold misses of the readout count from the port budgets' reference register, which sits early in
+that session. We think the cause is that ``scan_en`` is held at 1 there, and OpenSTA passes no rising edge through
+a clock gate whose test enable is held at 1, so the mean arrival that the SDC counts from is taken over the
+ungated registers only. This was not confirmed by listing the registers that the mean was taken over. The worst path counts the host
+input from ``u_sequencer.mask_data[14]`` (clocked at 371.9 ps at FF) into ``g_port[0].u_host_port.out_valid``
+(479.8 ps, behind the port's delay buffers). The flat sessions leave ``scan_en`` free, so that the gates pass their
+clocks, and they show no such miss. The sign-off command times the gated registers too, but it has not been run.
+
+The slew pins at SS are the three slot registers of bit 70 in slice 0's station for port 3 (342.7 ps) and
+``place35864/A`` (331.1 ps), against the limit of 320 ps.
+
+Other figures from this build (``make checks-vt checks-outline``): SLVT 3.4% of the top's own cells, 17.2% of the
+slice's and 14.6% of the whole. The channels are 6.8 um wide with no cells. The slice utilization check fails at 59.7%
+as before. ``make scan-top`` on the ECO netlist shifted through all 40 chains (the top's own 7 of 1,869 to 1,870
+flops on ``clk`` and 1 of 233 on ``mgmt_clk``).
 
 Not run
 -------
 
-The top's ECO was started after the route and stopped before its end, and neither the flow's readout nor the
-sign-off command ran on this layout, nor did flat timing. Its timing is therefore known only from global routing
-(+0.6 ps at SS, hold met with the 10 ps margin). The fifth layout, built by the same flow from the RTL before the
-host port's change, read -114.6 ps at SS on the request hop after routing, and there is no reason to expect this
-one to differ much there, since the change touches one register of each host port and none of the hop.
+The sign-off command has not been run on this layout, so every figure above is the flow's own readout or
+``make checks-flat``. Slacks through the slice views and the SRAMs rest on the SRAMs' typical-only model and are
+estimates.
+``runs/acu_top_route.png`` (``make top-route-image``) shows this layout after its ECO with its signal wires, and the
+README's picture is a reduced copy of it.

@@ -101,7 +101,10 @@ top, stations in, density 0.58  global route   +0.6      n/a        +10.0 (m) 0 
 top, stations in, routed        routed         -114.6    -18,410    +4.4      0        0 (round 40)    see record ``acu_top_route5.rst``
 top, stations in, flat, 14th    flat timing    -114.7    -18,383    -1.1      n/a      n/a             n/a        ``acu_top_route5.rst``
 top, counting fix, 14th views   global route   +0.6      n/a        +10.0 (m) 0        n/a             see record ``acu_top_route6.rst``
-top, counting fix, routed       routed         n/a       n/a        n/a       0        0 (round 8)     see record ``acu_top_route6.rst``
+top, counting fix, routed       routed         n/a       n/a        n/a       0        0 (round 27)    122,769    ``acu_top_route6.rst``
+top, counting fix, rebuilt      ECO session    -111.1    -11,099    +3.2      0        0 (round 27)    122,769    ``acu_top_route6.rst``
+top, counting fix, Vt ECO       ECO readout    +5.2      0          +7.1      0        0               122,769    ``acu_top_route6.rst``
+top, counting fix, flat, 14th   flat timing    +5.5      0          -3.2      n/a      n/a             n/a        ``acu_top_route6.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

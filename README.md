@@ -26,15 +26,14 @@ setup at SS and hold at FF. So `make signoff` from this commit would not sign th
 (DRC, LVS, IR, equivalence) has not been made; the thirteenth layout, built by the same flow before the RTL change,
 passed all of those.
 
-The top was routed on the twelfth slice layout's views with its rebalanced tree and reworked grid
-(`runs/acu_top_route4.rst`): static drop 1.03% on VDD and 1.09% on VSS, hold met in both modes, setup -43.9 ps at SS
-on 43 endpoints (the request hop from port 0 into slice 7) and 100 slew pins, by the sign-off command's checks. The
-flow at this commit moves the end ports' stations towards the middle and caps the repeater spacing
-(`runs/acu_top_route5.rst`). Routed on the thirteenth slice layout's views and read with the fourteenth's, that top
-has 15 slew pins at SS instead of 100, but its request hop misses by 114.6 ps at SS (525 endpoints): a hold cell
-of 154.6 ps at SS sits on the port station's bus register output, ahead of the split to a near load. Flat timing of that top with the
-fourteenth slice layout misses the same hop and, by 1.1 ps, hold on slice 2's read-return inputs; every other
-feedthrough register path meets. Its ECO and sign-off checks have not been run. After the host port's counting change (commit `5a44c12`) the top was laid out again on the fourteenth slice layout's views (`runs/acu_top_route6.rst`): global route +0.6 ps at SS with hold met and no overflow, detailed route clean in 1 h 54 min; its ECO, readout, sign-off run and flat timing have not been run, so every top figure above is from the fifth layout. Every miss stands in
+The flow at this commit builds the sixth top layout on the fourteenth slice layout's views (`runs/acu_top_route6.rst`).
+After its threshold-voltage ECO the flow's readout meets setup at SS (+5.2 ps; the nearest paths are the long request hops,
+such as port 3 into slice 0, and the update broadcast into slice 7) and hold at FF (+7.1 ps) in functional mode, with 4 pins over the slew limit at SS. Flat
+timing with the fourteenth slice layout gives setup +5.5 ps at SS and hold -3.2 ps at FF, only on read-return inputs of
+slices 0 and 1, which miss in the slice alone too; every other feedthrough register path meets. The sign-off command
+has not been run on this layout. The last top that it judged, routed on the twelfth slice layout's views
+(`runs/acu_top_route4.rst`), had static drop 1.03% on VDD and 1.09% on VSS, hold met in both modes, setup -43.9 ps at SS
+on 43 endpoints and 100 slew pins. Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
@@ -53,7 +52,7 @@ SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wai
 |---|---|---|---|
 | Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet). Fourteenth layout (current flow, commit `8bd8a86`) after its ECO: -2.9 ps on 2 endpoints, both read-return inputs (thirteenth: -18.3 ps on 23) | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout14.rst` |
 | Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Fourteenth layout: -6.7 ps at FF on 34 read-return inputs, met at SS (thirteenth: -5.5 ps on 5) | sign-off runs of the ECO layouts |
-| Main clock at SS, top | 1.0 GHz | fourth clock-trial layout on the twelfth slice layout's views, ECO: setup -43.9 ps at SS on 43 endpoints (request hop from port 0 into slice 7), met at TT and FF, hold met in both modes; flat with the twelfth slice layout -44.0 ps at SS, every feedthrough path met. Current flow (commit `6a16da6`), routed, no ECO: -114.6 ps at SS on 525 endpoints (same hop), hold met; flat with the fourteenth slice layout -114.7 ps at SS, hold -1.1 ps at FF on slice 2's read-return inputs | sign-off command (slack) on that layout and `make checks-flat`, `runs/acu_top_route4.rst`; the flow's readout and `make checks-flat`, `runs/acu_top_route5.rst` |
+| Main clock at SS, top | 1.0 GHz | sixth layout (current flow) after its ECO: setup +5.2 ps at SS, hold +7.1 ps at FF in functional mode (flow readout, not yet the sign-off command); flat with the fourteenth slice layout +5.5 ps at SS, hold -3.2 ps at FF on read-return inputs of slices 0 and 1. Last judged by the sign-off command: fourth clock-trial layout, -43.9 ps at SS on 43 endpoints | the flow's ECO readout and `make checks-flat`, `runs/acu_top_route6.rst`; sign-off command (slack), `runs/acu_top_route4.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed; 22,879 synthesized from the current RTL | second layout, slice flow synthesis and placement; fourteenth layout's synthesis |
@@ -61,8 +60,8 @@ SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wai
 | Slice utilization | 53% | 52.6% placed, 59.7% routed (after the clock tree and hold repair); 58% to 61% after global routing in the third to twelfth layouts, best 58.0% (fourth); 59% to 60% routed in the tenth to fourteenth (the thirteenth 55% after the tree, 8,049 um2 routed; the fourteenth 8,080 um2) | second layout, `runs/acu_slice_route.rst`; later layouts, `runs/acu_slice_layout4.rst`, `runs/acu_slice_layout10.rst`, `runs/acu_slice_layout13.rst` and `runs/acu_slice_layout14.rst` |
 | Slice aspect ratio | about 1.2 | 1.202 (127.5 x 106.1 um core) | slice placement |
 | Top channels | at most 12 um | 6.8 um | top floorplan |
-| Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,870 to 1,871 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the converged top route's netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists |
-| SLVT share | at most 32% | slice 10.8%, top's own cells 8.0%, top with eight slices 10.2% | `make checks-vt` on the final databases (top ECO layout) |
+| Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,869 to 1,870 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the sixth top layout's ECO netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists (`runs/acu_top_route6.rst`) |
+| SLVT share | at most 32% | slice 17.2%, top's own cells 3.4%, top with eight slices 14.6% | `make checks-vt` on the fourteenth slice layout and the sixth top layout, both after their ECOs |
 | Static IR drop | 1.5% per level | slice 1.00% on the second layout, 1.04% (VDD) and 1.11% (VSS) on the thirteenth; top 1.03% and 1.09% on the fourth clock-trial layout with the reworked grid (2.98% and 3.00% on the old grid); both levels added up, every slice rail within 3% (worst 1.11% on VSS; the top adds 0.02% or less at the slice pins, where a probe of the old layout read 0.34%) (estimates: SRAM power as the limits state) | sign-off IR checks of those layouts (`runs/acu_slice_layout13.rst`, `runs/acu_top_route4.rst`); `make checks-ir` on the two |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.2% branches | sign-off coverage check on the bench of this landing |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (one of each set aside by the command); slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
@@ -82,7 +81,7 @@ the mutant and coverage checks and the top's early run.
 Other targets: `make bench` (every bench run with Verilator), `make xcheck` (the four-state reset run in Icarus),
 `make model` (the protocol models, outside CI), the flow stages `make slice-place`, `slice-cts`, `slice-final`,
 `slice-eco` (the scripted ECO on the routed slice, which `slice-final` runs, with a readout of each mode and
-corner), `slice-final-views`, `top-place`, `top-cts`, `top-final`, `top-eco` (the same ECO on the routed top), the
+corner), `slice-final-views`, `top-place`, `top-cts`, `top-final`, `top-eco` (the same ECO on the routed top), `top-route-image` (the top's picture), the
 own checks `make checks` (flat timing across both levels, Vt mix, outline and channels, IR drop of both levels added
 up) and `make checks-bad` (each on its bad input), the scan shift runs `make scan-slice`, `scan-top` and `scan-bad`,
 and `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and all of these on them.
