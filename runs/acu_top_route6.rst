@@ -102,11 +102,59 @@ slice's and 14.6% of the whole. The channels are 6.8 um wide with no cells. The 
 as before. ``make scan-top`` on the ECO netlist shifted through all 40 chains (the top's own 7 of 1,869 to 1,870
 flops on ``clk`` and 1 of 233 on ``mgmt_clk``).
 
+Sign-off checks run
+-------------------
+
+The sign-off command's layout checks ran on the ECO database (``signoff run signoff/acu_top.toml --only
+placement,macros,grid,routing,antenna``): placement, macros, grid and routing pass, and antenna is not applicable
+since the kit has no antenna rules. The run gives a die of 175,500 um2, 10,292 um2 of the top's own cells and
+1,660,500 um of wire.
+
+::
+
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  macros       7 of 7 items passed, 113 s
+    PASS  routing      6 of 6 items passed, 450 s
+
+Its logic checks on the same database (``--only size,structure,crossings,equiv``) pass too: the synthesized
+netlist has 29,598 cells (the slices' not counted), the final netlist is proved equal to it with ``scan_en`` and
+``test_mode`` at 0, and structure and crossings pass (the shift mode only shifts scan chains and was not searched).
+
+::
+
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  equiv        6 of 6 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  crossings    10 of 10 items passed, 62 s
+
+The RTL comparison (``--only rtl``, a proof with random cycles where the proof is incomplete) passes the final netlist against the RTL of this commit, host port change
+included, with ``scan_en`` and ``test_mode`` at 0, and ``--only corners,parasitics`` passes.
+
+::
+
+    PASS  rtl          6 of 6 items passed, 378 s
+    PASS  parasitics   3 of 3 items passed, 232 s
+    PASS  corners      11 of 11 items passed, 232 s
+
+The slack check (``--only slack``) meets setup, hold and the other slacks in both modes at every corner, with the
+slices timed by their views: setup +5.2 ps and hold +7.1 ps, as in the flow's functional readout. So the flow's
+shift-mode hold misses were not seen by the command, which times the registers behind the clock gates too. The run
+failed only on the two pending rows (top setup at SS and shift-mode hold) under which nothing fails any more, and
+both rows were removed.
+
+::
+
+    FAIL  slack        36 of 38 items passed, 230 s
+            fail pending/setup/func/SS: nothing fails under the pending row acu_top:slack:setup/func/SS: remove the row
+            fail pending/hold/shift/*: nothing fails under the pending row acu_top:slack:hold/shift/*: remove the row
+    figures: period_ns=1 setup_slack_ns=0.005183 hold_slack_ns=0.007085
+
 Not run
 -------
 
-The sign-off command has not been run on this layout, so every figure above is the flow's own readout or
-``make checks-flat``. Slacks through the slice views and the SRAMs rest on the SRAMs' typical-only model and are
+The sign-off command's other checks (the function checks, power, IR, DRC, LVS and the rest) have not been run on
+this layout, and no whole sign-off run has been made on it. Slacks through the slice views and the SRAMs rest on the SRAMs' typical-only model and are
 estimates.
 ``runs/acu_top_route.png`` (``make top-route-image``) shows this layout after its ECO with its signal wires, and the
 README's picture is a reduced copy of it.

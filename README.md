@@ -30,10 +30,10 @@ The flow at this commit builds the sixth top layout on the fourteenth slice layo
 After its threshold-voltage ECO the flow's readout meets setup at SS (+5.2 ps; the nearest paths are the long request hops,
 such as port 3 into slice 0, and the update broadcast into slice 7) and hold at FF (+7.1 ps) in functional mode, with 4 pins over the slew limit at SS. Flat
 timing with the fourteenth slice layout gives setup +5.5 ps at SS and hold -3.2 ps at FF, only on read-return inputs of
-slices 0 and 1, which miss in the slice alone too; every other feedthrough register path meets. The sign-off command
-has not been run on this layout. The last top that it judged, routed on the twelfth slice layout's views
-(`runs/acu_top_route4.rst`), had static drop 1.03% on VDD and 1.09% on VSS, hold met in both modes, setup -43.9 ps at SS
-on 43 endpoints and 100 slew pins. Every miss stands in
+slices 0 and 1, which miss in the slice alone too; every other feedthrough register path meets. The sign-off command's
+slack check meets setup (+5.2 ps) and hold (+7.1 ps) in both modes at every corner on this layout, and its layout and
+logic checks that were run pass (`runs/acu_top_route6.rst`); a whole sign-off run has not been made on it. Static drop was last judged on the fourth top layout, routed on the twelfth slice layout's
+views (`runs/acu_top_route4.rst`): 1.03% on VDD and 1.09% on VSS. Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
@@ -52,7 +52,7 @@ SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wai
 |---|---|---|---|
 | Main clock at SS, slice | 1.0 GHz | second layout (ECO): setup WNS +1.1 ps, no endpoint misses (TT, FF and shift mode meet). Fourteenth layout (current flow, commit `8bd8a86`) after its ECO: -2.9 ps on 2 endpoints, both read-return inputs (thirteenth: -18.3 ps on 23) | sign-off command on the ECO layouts, `runs/acu_slice_eco.rst`, `runs/acu_slice_layout14.rst` |
 | Hold at FF, slice | met | second layout: +0.8 ps at FF, +9.5 ps at SS. Fourteenth layout: -6.7 ps at FF on 34 read-return inputs, met at SS (thirteenth: -5.5 ps on 5) | sign-off runs of the ECO layouts |
-| Main clock at SS, top | 1.0 GHz | sixth layout (current flow) after its ECO: setup +5.2 ps at SS, hold +7.1 ps at FF in functional mode (flow readout, not yet the sign-off command); flat with the fourteenth slice layout +5.5 ps at SS, hold -3.2 ps at FF on read-return inputs of slices 0 and 1. Last judged by the sign-off command: fourth clock-trial layout, -43.9 ps at SS on 43 endpoints | the flow's ECO readout and `make checks-flat`, `runs/acu_top_route6.rst`; sign-off command (slack), `runs/acu_top_route4.rst` |
+| Main clock at SS, top | 1.0 GHz | sixth layout (current flow) after its ECO: setup +5.2 ps at SS, hold +7.1 ps at FF in functional mode (flow readout; the sign-off command's slack check agrees, both modes and corners met); flat with the fourteenth slice layout +5.5 ps at SS, hold -3.2 ps at FF on read-return inputs of slices 0 and 1 | the flow's ECO readout, the sign-off command's slack check and `make checks-flat`, `runs/acu_top_route6.rst` |
 | Throughput | 4 requests a cycle | 4.000 (workload run), 3.98 (uniform random traffic) | bench at the RTL freeze |
 | Latency, host port to verdict | at most 11 cycles | 10 cycles | bench `latency` run |
 | Slice cells | about 23,000 and 5 SRAMs | 22,715 synthesized (window depth 14), 27,504 placed; 22,879 synthesized from the current RTL | second layout, slice flow synthesis and placement; fourteenth layout's synthesis |
