@@ -150,6 +150,9 @@ both rows were removed.
             fail pending/hold/shift/*: nothing fails under the pending row acu_top:slack:hold/shift/*: remove the row
     figures: period_ns=1 setup_slack_ns=0.005183 hold_slack_ns=0.007085
 
+The electrical check (``--only electrical``) stays open on slew only: 4 pins over the limit at SS, 3 at TT and 3 at
+FF in both modes, the same pins as the readout (342.7 ps at SS, 320.9 ps at FF). 7 of its 13 items pass.
+
 Not run
 -------
 
