@@ -153,11 +153,80 @@ both rows were removed.
 The electrical check (``--only electrical``) stays open on slew only: 4 pins over the limit at SS, 3 at TT and 3 at
 FF in both modes, the same pins as the readout (342.7 ps at SS, 320.9 ps at FF). 7 of its 13 items pass.
 
-Not run
--------
+Whole sign-off run
+------------------
 
-The sign-off command's other checks (the function checks, power, IR, DRC, LVS and the rest) have not been run on
-this layout, and no whole sign-off run has been made on it. Slacks through the slice views and the SRAMs rest on the SRAMs' typical-only model and are
-estimates.
-``runs/acu_top_route.png`` (``make top-route-image``) shows this layout after its ECO with its signal wires, and the
-README's picture is a reduced copy of it.
+``signoff run signoff/acu_top.toml -j 8`` then ran every check on the ECO database, without ``--record``, in 2 h
+23 min. DRC was done after 79 minutes, and the timing audit of the 19,805 ports, which ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` need, ran until the end. Its verdict::
+
+    SIGNOFF FAIL acu_top (not signed off): 26 passed; failed: clocks, levels, record; open: electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+
+========================== ==========================================================================
+Check                      Result
+========================== ==========================================================================
+lock, size, design, goals  pass (4 requests a cycle, 10 cycles of latency, die 175,495 um2)
+placement, grid, macros    pass
+bench, gatesim             pass (12 runs on the RTL, the same 12 on the synthesized and on the final netlist)
+coverage                   pass (99.3% of lines, 99.0% of branches)
+mutants                    pass (27 of 30, 19 of 20 in control, one of each set aside by the command)
+equiv, rtl                 pass (compared with ``scan_en`` and ``test_mode`` at 0)
+structure, crossings       pass
+lvs, routing               pass (no short, no open of 81,419 nets, no router violation)
+drc                        pass on the 371 windows that the deck ran on; 518,271 markers in rules that
+                           stock blocks break too are not judged
+corners, parasitics, slack pass (setup +5.2 ps at SS, hold +7.1 ps at FF, both modes)
+sdc, constrained           pass
+exceptions                 pass (22 exceptions on 2,432 endpoints, each with its reason)
+power                      pass, 43.8 mW at 1.0 GHz on the bench's workload, with the slices counted at
+                           nothing (see below)
+ir                         pass, 0.93% on VDD and 1.10% on VSS against 1.5%, with the same power
+electrical                 open on slew only, as in the check above
+clocks                     fail: port skew passes at every corner (29.8 ps at SS against 50 ps) and fails
+                           only on its pending row; clock slew at TT is over on 5 of 13,334 pins (69.8 ps
+                           against 60 ps)
+levels                     fail: the slice's GDS had no run of its own
+record                     fail: setup slack, power, wire length and excepted endpoints moved from the
+                           figures that the converged route recorded
+========================== ==========================================================================
+
+So the clock step's delay on each host port's ungated registers (``acu_top_clock_trial.rst``) holds on the routed
+layout: the worst port register is 29.8 ps from the mean at SS, where the converged route had 99.6 ps. The port
+skew row is removed from the pending list. The clock slew misses are on other pins than the converged route's. All five are register-port registers
+on ``mgmt_clk`` (``req_q``, ``ack_q``, ``held_q``, ``addr_q[3]`` and ``write_q``), with 72.7 ps at SS and 69.1 ps
+at FF, where the limit is judged at TT only. A query of the ECO database shows why the slew hardly depends on the
+corner: their leaf net ``clknet_4_5_0_mgmt_clk_regs`` runs from a BUFx24 at x = 151 um to the register port at
+x = 11 um. The pending row now gives these figures.
+
+The slice's fourteenth layout then got its own whole run (``signoff run signoff/acu_slice.toml -j 6 --record``,
+41 minutes), which the top's ``levels`` check needs. It ends with ``SIGNOFF OPEN acu_slice``: 26 checks pass, and
+slack (-2.9 ps at SS, -6.7 ps at FF) and electrical (2 slew pins) are open on their pending rows. DRC, LVS, clocks
+(port skew 34.3 ps, clock slew 39.1 ps), IR (0.67% on VDD, 0.82% on VSS), mutants (27 of 30, 16 of 20) and
+coverage (98.8% of lines, 98.2% of branches) pass. The run wrote the slice's figures to ``runs/signoff.csv``, in
+place of those of the second layout.
+
+With that run present, the top's power and IR were judged again with its slices counted (``--only
+slack,routing,power,ir,levels --record``), which renewed the top's slack, power and wire length figures in
+``runs/signoff.csv``. Power now counts each slice at the 49.0 mW of its
+own run, where the whole run had counted nothing for them. IR drop at the top stayed the same to the last digit (its worst points are input
+buffers at the north edge, at x = 728 um and 981 um). ``make checks-ir`` on the two runs adds the top's drop at each slice's
+pins (0.33% on VDD, 0.39% on VSS) to the slice's own and passes, with 1.22% on VSS at worst against 3%. The
+``levels`` check is open now, since the slice's run is::
+
+    PASS  power        4 of 4 items passed, 847 s
+            note: each acu_slice counts with the 49 mW of its own run
+    PASS  slack        36 of 36 items passed, 895 s
+    PASS  routing      6 of 6 items passed, 1047 s
+    PASS  ir           2 of 2 items passed, 1320 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail acu_slice: build/signoff/acu_slice/report.json says OPEN [open: listed at the block's level]
+
+The exceptions figures were not renewed. An ``--only exceptions --record`` run at two jobs timed the ports of one
+mode after the other and had done about half of the functional mode's audit after 95 minutes, so it was stopped.
+The top's record therefore still holds 2,440 excepted endpoints from the converged route against 2,432 on this
+layout, with the same 22 exceptions, and a pending row stands for it.
+
+Slacks through the slice views and the SRAMs, power and IR drop rest on the SRAMs' typical-only model and are
+estimates. ``runs/acu_top_route.png`` (``make top-route-image``) shows this layout after its ECO with its signal
+wires, and the README's picture is a reduced copy of it.

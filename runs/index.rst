@@ -105,6 +105,8 @@ top, counting fix, routed       routed         n/a       n/a        n/a       0 
 top, counting fix, rebuilt      ECO session    -111.1    -11,099    +3.2      0        0 (round 27)    122,769    ``acu_top_route6.rst``
 top, counting fix, Vt ECO       ECO readout    +5.2      0          +7.1      0        0               122,769    ``acu_top_route6.rst``
 top, counting fix, flat, 14th   flat timing    +5.5      0          -3.2      n/a      n/a             n/a        ``acu_top_route6.rst``
+slice, 14th, whole sign-off     sign-off run   -2.9      -4.3       -6.7      0        0               8,080      ``acu_top_route6.rst``
+top, counting fix, sign-off     sign-off run   +5.2      0          +7.1      0        0               122,769    ``acu_top_route6.rst``
 =============================== ============== ========= ========== ========= ======== =============== ========== ===============================
 
 Areas are the placed cells with the SRAMs, as the flow reports them ("Design area").

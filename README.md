@@ -22,18 +22,20 @@ The current slice flow builds the fourteenth layout (`runs/acu_slice_layout14.rs
 the thirteenth layout, meets. After two rounds of threshold-voltage swaps the sign-off command's slack and
 electrical checks give setup -2.9 ps at SS on 2 endpoints, hold -6.7 ps at FF on 34 endpoints and 2 pins over the
 slew limit (324.0 ps), all on read-return feedthrough inputs, whose hold cells leave a window of a few ps between
-setup at SS and hold at FF. So `make signoff` from this commit would not sign the slice off. Its full sign-off run
-(DRC, LVS, IR, equivalence) has not been made; the thirteenth layout, built by the same flow before the RTL change,
-passed all of those.
+setup at SS and hold at FF. So `make signoff` from this commit does not sign the slice off. Its whole sign-off
+run ends with SIGNOFF OPEN acu_slice: 26 checks pass (DRC, LVS, IR, clocks, equivalence, mutants and coverage among
+them), and slack and electrical are open on their pending rows (`runs/acu_top_route6.rst`).
 
 The flow at this commit builds the sixth top layout on the fourteenth slice layout's views (`runs/acu_top_route6.rst`).
 After its threshold-voltage ECO the flow's readout meets setup at SS (+5.2 ps; the nearest paths are the long request hops,
 such as port 3 into slice 0, and the update broadcast into slice 7) and hold at FF (+7.1 ps) in functional mode, with 4 pins over the slew limit at SS. Flat
 timing with the fourteenth slice layout gives setup +5.5 ps at SS and hold -3.2 ps at FF, only on read-return inputs of
-slices 0 and 1, which miss in the slice alone too; every other feedthrough register path meets. The sign-off command's
-slack check meets setup (+5.2 ps) and hold (+7.1 ps) in both modes at every corner on this layout, and its layout and
-logic checks that were run pass (`runs/acu_top_route6.rst`); a whole sign-off run has not been made on it. Static drop was last judged on the fourth top layout, routed on the twelfth slice layout's
-views (`runs/acu_top_route4.rst`): 1.03% on VDD and 1.09% on VSS. Every miss stands in
+slices 0 and 1, which miss in the slice alone too; every other feedthrough register path meets. The whole sign-off
+run of this layout ends with SIGNOFF FAIL acu_top: 26 checks pass, among them slack (setup +5.2 ps, hold +7.1 ps in
+both modes at every corner), DRC, LVS, IR, port skew, equivalence and the gate-level runs. Slew is open on 4 pins,
+clock slew at TT fails on 5 register-port registers on `mgmt_clk` (69.8 ps against 60 ps), and `levels` failed
+because the slice's layout had no run of its own yet. With the slice's whole run made, `levels` is open, as that
+run is (`runs/acu_top_route6.rst`). Every miss stands in
 `signoff/pending`, and the hand-off views (`make handoff`) come from the final layouts above.
 
 **RTL freeze:** commit `b2f1897`. Later RTL changes need a reason from a report, a review or a failing test.
@@ -62,7 +64,7 @@ SET_HOST_MASK found the port counter and the verdicts in disagreement (`mask_wai
 | Top channels | at most 12 um | 6.8 um | top floorplan |
 | Scan chains | 4 a slice, 8 at the top, no mixed clocks | slice: 4 of 1,391 to 1,392 flops; top: 7 of 1,869 to 1,870 on `clk` and 1 of 233 on `mgmt_clk`; all 40 chains of the sixth top layout's ECO netlist (with the slice's in each slice) shift through | `make scan-slice` and `make scan-top` on the final netlists (`runs/acu_top_route6.rst`) |
 | SLVT share | at most 32% | slice 17.2%, top's own cells 3.4%, top with eight slices 14.6% | `make checks-vt` on the fourteenth slice layout and the sixth top layout, both after their ECOs |
-| Static IR drop | 1.5% per level | slice 1.00% on the second layout, 1.04% (VDD) and 1.11% (VSS) on the thirteenth; top 1.03% and 1.09% on the fourth clock-trial layout with the reworked grid (2.98% and 3.00% on the old grid); both levels added up, every slice rail within 3% (worst 1.11% on VSS; the top adds 0.02% or less at the slice pins, where a probe of the old layout read 0.34%) (estimates: SRAM power as the limits state) | sign-off IR checks of those layouts (`runs/acu_slice_layout13.rst`, `runs/acu_top_route4.rst`); `make checks-ir` on the two |
+| Static IR drop | 1.5% per level | fourteenth slice layout 0.67% (VDD) and 0.82% (VSS), the signed-off second 1.00%; sixth top layout 0.93% and 1.10%; both levels added up, every slice rail within 3% (worst 1.22% on VSS, of which the top adds 0.39% at the slice pins) (estimates: SRAM power as the limits state) | sign-off IR checks of the two whole runs (`runs/acu_top_route6.rst`); `make checks-ir` on the two |
 | Coverage of the RTL | 90% of lines and branches | top 99.3% lines, 99.0% branches; slice 98.8% lines, 98.2% branches | sign-off coverage check on the bench of this landing |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20 (one of each set aside by the command); slice 27 of 30 and 16 of 20 | sign-off mutant check on the bench of this landing |
 
