@@ -223,7 +223,7 @@ pins (0.33% on VDD, 0.39% on VSS) to the slice's own and passes, with 1.22% on V
             fail acu_slice: build/signoff/acu_slice/report.json says OPEN [open: listed at the block's level]
 
 The exceptions figures were not renewed. An ``--only exceptions --record`` run at two jobs timed the ports of one
-mode after the other and had done about half of the functional mode's audit after 95 minutes, so it was stopped.
+mode after the other and was still in the functional mode's audit after about 100 minutes, so it was stopped.
 The top's record therefore still holds 2,440 excepted endpoints from the converged route against 2,432 on this
 layout, with the same 22 exceptions, and a pending row stands for it.
 
